@@ -70,3 +70,14 @@ Runs
      - 54,030
      - 7,654 cells
      - r05_frozen_route_attempt.rst
+   * - r06
+     - fd617d9 (frozen RTL of 26076ec)
+     - GDS, hand-off views, whole signoff run (21 pass)
+     - final +0.0090 (flow); signoff FULL and ECO pass at SS, TT, FF
+     - 0
+     - flow -0.0009 SS, -0.0010 FF; signoff FULL and ECO pass; SHIFT -0.145
+     - 0
+     - 1 router marker
+     - 52,874
+     - 7,571 cells
+     - r06_frozen_routed.rst

@@ -47,8 +47,8 @@ reason = "glitch-free switch: the first enable stage of each source takes the se
 
 [[crossing]]
 scheme = "other"
-from = ["u_clocks.pll_started", "u_clocks.sr_started", "u_clocks.sr_enable"]
-to = ["u_clocks.core_rst_reg", "u_clocks.select_eco"]
+from = ["u_clocks.pll_started", "u_clocks.sr_started"]
+to = ["u_clocks.core_rst_reg"]
 reason = "the started flags and the restarted enable change only before the first clk_core edge after rst_n, from the source that then drives clk_core, and stay put until the next rst_n"
 
 [[crossing]]
@@ -71,9 +71,9 @@ reason = "assertion and release are both synchronized, into clk_cfg and the DFE 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_txfifo.wgray", "u_txfifo.rgray", "u_txfifo.request", "u_txfifo.ack", "u_txfifo.u_dfeout.end_reg", "u_txfifo.u_dfeout.underflow_reg"]
+from = ["u_txfifo.wgray", "u_txfifo.rgray", "u_txfifo.rptr[4]", "u_txfifo.request", "u_txfifo.ack", "u_txfifo.u_dfeout.end_reg", "u_txfifo.u_dfeout.underflow_reg"]
 gated_by = ["u_clocks.core_rst_reg"]
-reason = "FIFO Gray pointers, the four-phase flush handshake, and the end and underflow toggles, each through two flops"
+reason = "FIFO Gray pointers, the four-phase flush handshake, and the end and underflow toggles, each through two flops; a Gray pointer's top bit equals its binary pointer's top bit, and synthesis keeps one register for both (u_txfifo.rptr[4])"
 
 [[crossing]]
 scheme = "qualified"
