@@ -69,29 +69,96 @@ foreach clock [dict keys $groups] {
 }
 set ordered_groups [lsort -command nrutx_walk_compare -index 0 $ordered_groups]
 
-# The largest group (clk_core) goes second, so that each change of group on a chain has clk_core
-# on one side. A step from clk_cfg straight to clk_dfe would be a crossing that the constraints
-# do not bound.
-set largest 0
-for {set index 1} {$index < [llength $ordered_groups]} {incr index} {
-  if {[llength [lindex $ordered_groups $index 2]] > [llength [lindex $ordered_groups $largest 2]]} {
-    set largest $index
+# The scan ports are timed against clk_core, so every chain starts and ends on a clk_core
+# register, and never on a synchronizer's first stage. The clk_core walk is cut into one more
+# part than there are other groups, and each other group goes between two parts, so that
+# every change of group on a chain has clk_core on one side: a step from clk_cfg straight to
+# clk_dfe would be a crossing that the constraints do not bound.
+set core_cells {}
+foreach cell [all_registers -clock clk_core -cells] {
+  dict set core_cells [[sta::sta_to_db_inst $cell] getName] 1
+}
+proc nrutx_chain_end_ok {inst core_cells} {
+  set name [$inst getName]
+  return [expr {[dict exists $core_cells $name] && ![string match *stage0* $name]}]
+}
+set core_index -1
+set best 0
+for {set index 0} {$index < [llength $ordered_groups]} {incr index} {
+  set count 0
+  foreach inst [lindex $ordered_groups $index 2] {
+    incr count [dict exists $core_cells [$inst getName]]
+  }
+  if {$count > $best} {
+    set best $count
+    set core_index $index
   }
 }
-if {[llength $ordered_groups] > 2} {
-  set main [lindex $ordered_groups $largest]
-  set ordered_groups [linsert [lreplace $ordered_groups $largest $largest] 1 $main]
+if {$core_index < 0} {
+  error "no scan flop is clocked by clk_core"
 }
-
+set core_walk [lindex $ordered_groups $core_index 2]
+# A synchronizer's first stage at either end of the walk changes place with its neighbour.
+foreach end {0 end} {
+  for {set tries 0} {$tries < 16 && ![nrutx_chain_end_ok [lindex $core_walk $end] $core_cells]} {incr tries} {
+    set inst [lindex $core_walk $end]
+    if {$end eq "0"} {
+      set core_walk [linsert [lrange $core_walk 1 end] [expr {$tries + 1}] $inst]
+    } else {
+      set core_walk [linsert [lrange $core_walk 0 end-1] end-$tries $inst]
+    }
+  }
+}
+set others [lreplace $ordered_groups $core_index $core_index]
+set parts [expr {[llength $others] + 1}]
 set sequence {}
-foreach group $ordered_groups {
-  lassign $group key clock walk
-  lappend sequence {*}$walk
-  puts "nrutx scan: clock net $clock, [llength $walk] flops"
+for {set part 0} {$part < $parts} {incr part} {
+  set first [expr {$part * [llength $core_walk] / $parts}]
+  set last [expr {($part + 1) * [llength $core_walk] / $parts - 1}]
+  lappend sequence {*}[lrange $core_walk $first $last]
+  puts "nrutx scan: clock net [lindex $ordered_groups $core_index 1], part $part, [expr {$last - $first + 1}] flops"
+  if {$part < [llength $others]} {
+    lassign [lindex $others $part] key clock walk
+    lappend sequence {*}$walk
+    puts "nrutx scan: clock net $clock, [llength $walk] flops"
+  }
 }
 set total [llength $sequence]
 if {$total < $chain_count} {
   error "only $total scan flops for $chain_count chains"
+}
+
+# Each cut goes to the nearest place, from an even share, where both neighbours may end a chain.
+set cuts {0}
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+  set ideal [expr {$chain * $total / $chain_count}]
+  set cut -1
+  for {set offset 0} {$offset < $total} {incr offset} {
+    foreach candidate [list [expr {$ideal - $offset}] [expr {$ideal + $offset}]] {
+      if {$candidate > [lindex $cuts end] + 1 && $candidate < $total - 1
+          && [nrutx_chain_end_ok [lindex $sequence [expr {$candidate - 1}]] $core_cells]
+          && [nrutx_chain_end_ok [lindex $sequence $candidate] $core_cells]} {
+        set cut $candidate
+        break
+      }
+    }
+    if {$cut >= 0} {
+      break
+    }
+  }
+  if {$cut < 0} {
+    error "no place to end scan chain [expr {$chain - 1}] on a clk_core register"
+  }
+  lappend cuts $cut
+}
+lappend cuts $total
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach index [list [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]] {
+    set inst [lindex $sequence $index]
+    if {![nrutx_chain_end_ok $inst $core_cells]} {
+      error "scan chain $chain would start or end on [$inst getName], which is not a clk_core register or is a synchronizer's first stage"
+    }
+  }
 }
 
 # CHAINS
@@ -100,11 +167,10 @@ if {$total < $chain_count} {
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set lockups 0
 set scan_map [open $::env(RESULTS_DIR)/nrutx_scan_chains.txt w]
-set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set stop [expr {($chain + 1) * $total / $chain_count}]
+  set start [lindex $cuts $chain]
+  set stop [lindex $cuts [expr {$chain + 1}]]
   set flops [lrange $sequence $start [expr {$stop - 1}]]
-  set start $stop
 
   set previous_net [nrutx_port_net "scan_in\[$chain\]"]
   set previous_clock ""
@@ -170,3 +236,49 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $scan_map
 puts "nrutx scan: $total flops on $chain_count chains, $lockups lockup latches"
+
+# PORT BUFFERS
+# Every scan port meets one buffer and nothing else: the stitch can leave a port on a flop.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    set buffered [expr {[llength $iterms] == 1
+      && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+    if {$buffered && [$bterm getIoType] eq "OUTPUT"} {
+      set buffered [expr {[[[[lindex $iterms 0] getInst] findITerm A] getNet] ne "NULL"}]
+    }
+    if {$buffered} {
+      continue
+    }
+    set name "nrutx_port_buffer_$port_buffers"
+    regsub -all {[][]} "${port}_buffered" {_} net_name
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set inner [odb::dbNet_create $block $net_name]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "nrutx scan: $name buffers $port"
+    incr port_buffers
+  }
+}
+puts "nrutx scan: $port_buffers scan port buffers added"
