@@ -159,6 +159,54 @@ foreach name $::nrutx_sram_clocks {
   puts [format "nrutx cts: %s clock at %.1f ps" $name [get_property [get_pins $name/clk] arrival_max_rise]]
 }
 
+# DFE BRANCH IN SHIFT
+# In SHIFT both trees run on clk_scan: the core tree behind the test bypass and the small DFE
+# tree behind its test mux, which arrived about 170 ps earlier in r06 and missed hold into the
+# core side's synchronizers by 145 ps. A line of buffers ahead of the DFE mux's clk_scan input
+# brings the DFE registers to the core registers' mean at the slow corner. FULL and ECO take
+# the mux's other input, so the line is outside their clocks.
+proc nrutx_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc nrutx_shift_gap {} {
+  set bypass u_clocks.u_test_bypass.u_cell
+  set dfe_mux u_clocks.u_dfe_test_mux.u_cell
+  set core_tree [expr {[nrutx_mean_arrival [all_registers -clock clk_core -clock_pins]] - [nrutx_arrival $bypass/Y]}]
+  set dfe_tree [expr {[nrutx_mean_arrival [all_registers -clock clk_dfe -clock_pins]] - [nrutx_arrival $dfe_mux/Y]}]
+  set core [expr {[nrutx_arrival $bypass/B1] + [nrutx_arrival $bypass/Y] - [nrutx_arrival $bypass/A1] + $core_tree}]
+  set dfe [expr {[nrutx_arrival $dfe_mux/B1] + [nrutx_arrival $dfe_mux/Y] - [nrutx_arrival $dfe_mux/A1] + $dfe_tree}]
+  return [expr {$core - $dfe}]
+}
+
+set dfe_scan_input [[$block findInst u_clocks.u_dfe_test_mux.u_cell] findITerm B1]
+lassign [[$dfe_scan_input getInst] getLocation] mux_x mux_y
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set gap [nrutx_shift_gap]
+set step 0.0
+set line_buffers 0
+puts [format "nrutx cts: clk_scan reaches the DFE registers %.1f ps before the core registers" $gap]
+while {$line_buffers < 40 && $gap > 0.5 * $step} {
+  set buffer [odb::dbInst_create $block $delay_master nrutx_dfe_scan_delay_$line_buffers]
+  set net [odb::dbNet_create $block nrutx_dfe_scan_delay_${line_buffers}_output]
+  $net setSigType CLOCK
+  set input [$dfe_scan_input getNet]
+  $dfe_scan_input disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $dfe_scan_input connect $net
+  $buffer setLocation [expr {$mux_x - ($line_buffers % 8 + 1) * [$delay_master getWidth]}] \
+    [expr {$mux_y + ($line_buffers / 8 + 1) * [$delay_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  incr line_buffers
+  estimate_parasitics -placement
+  set previous $gap
+  set gap [nrutx_shift_gap]
+  set step [expr {$previous - $gap}]
+}
+puts [format "nrutx cts: %d buffers ahead of the DFE mux's clk_scan input, %.1f ps left between the trees" \
+  $line_buffers $gap]
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which only now exists.
 set ::clock_tree_built 1

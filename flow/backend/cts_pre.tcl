@@ -51,6 +51,23 @@ foreach {port keep} {clk_pll u_clocks.u_switch.u_cell clk_scan {}} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [expr {[$box yMax] + $dbu}]
   $buffer setPlacementStatus PLACED
+
+  # In r06 the clk_pll synchronizer flops sat 50 um from their pin buffer, and its wire gave
+  # them 71 ps of clock slew at TT against 60. They move beside the buffer, where the tree
+  # step legalizes them.
+  if {$port ne "clk_pll"} {
+    continue
+  }
+  set row 0
+  foreach iterm [$inner getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $buffer} {
+      continue
+    }
+    $sink setLocation [$box xMin] [expr {[$box yMax] + (2 + $row) * [[$buffer getMaster] getHeight]}]
+    puts "nrutx cts: [$sink getName] moved beside nrutx_${port}_buffer"
+    incr row
+  }
 }
 
 # SRAM CLOCK PINS
