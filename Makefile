@@ -55,7 +55,7 @@ report-physical:
 	NRUTX_DB=$(PLACED_ODB) openroad -no_init -no_splash -exit scripts/report_physical.tcl
 
 report-physical-final:
-	NRUTX_DB=$(NRUTX_RESULT_DIR)/6_final.odb NRUTX_REQUIRE_TREE=1 openroad -no_init -no_splash -exit scripts/report_physical.tcl
+	NRUTX_DB=$(NRUTX_ECO_DIR)/6_final.odb NRUTX_REQUIRE_TREE=1 openroad -no_init -no_splash -exit scripts/report_physical.tcl
 
 own-tests:
 	tests/own/test_decision_latency.sh

@@ -36,7 +36,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export CORNER          = WC
 export ASAP7_USE_VT    = LVT RVT SLVT
 export ADDER_MAP_FILE  =
-export SYNTH_ARGS      = -noabc
+# FSM recoding stays off: signoff's rtl comparison could not pair the recoded state registers
+# of the Gold generator, the clock switch and the FIFO writer (135 registers differed in r06).
+export SYNTH_ARGS      = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
 
 # CORNERS
@@ -66,6 +68,9 @@ export MACRO_ROWS_HALO_Y   = 0.54        # and two rows above and below it
 export PLACE_DENSITY       = 0.62
 export POST_GLOBAL_PLACE_TCL = $(NRUTX_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(NRUTX_FLOW)/supply_connect.tcl
+# Repair aims 20% under each slew limit: run r06's estimates let 34 scan enable pins end up
+# to 0.376 ns against 0.32 ns once routed.
+export SLEW_MARGIN         = 20
 export NRUTX_SCAN_CHAINS   = 8
 
 # ROUTING

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/nrutx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/nrutx/base/6_final.odb"
-gds = "build/flow/results/asap7/nrutx/base/6_final.gds"
+odb = "build/flow/results/asap7/nrutx/eco/6_final.odb"
+gds = "build/flow/results/asap7/nrutx/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -86,6 +86,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the functional netlist is compared with the clock bypasses and shift off"
+
+[[retimed]]
+registers = ["u_ifft.u_twiddle.rom_addr[8]",
+             "u_ifft.u_butterfly.u_cmul1.partial_a[174]", "u_ifft.u_butterfly.u_cmul1.partial_b[174]",
+             "u_ifft.u_butterfly.u_cmul2.partial_a[174]", "u_ifft.u_butterfly.u_cmul2.partial_b[174]",
+             "u_ifft.u_butterfly.u_cmul3.partial_a[174]", "u_ifft.u_butterfly.u_cmul3.partial_b[174]",
+             "u_ifft.u_butterfly.u_cmul1.vector_re[0]", "u_ifft.u_butterfly.u_cmul1.vector_re[1]",
+             "u_ifft.u_butterfly.u_cmul1.vector_im[0]", "u_ifft.u_butterfly.u_cmul1.vector_im[1]"]
+reason = "synthesis merges registers whose next states are equal (the three twiddle addresses' low bits, the partial sums' top sign bits, cmul1's constant low vector bits), so these RTL registers have no netlist partner"
 
 # STRUCTURE
 [[allow]]

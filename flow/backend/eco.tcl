@@ -50,13 +50,13 @@ foreach net [$block getNets] {
 }
 
 # EDITS
-# Every step runs unless NRUTX_ECO_STEPS names fewer of them: rows, ports, dfe_delay, repair.
+# Every step runs unless NRUTX_ECO_STEPS names fewer of them: rows, ports, repair.
 # Steps that add cells need the incremental global route for their new nets.
-set steps {rows ports dfe_delay repair}
+set steps {rows ports repair}
 if {[info exists ::env(NRUTX_ECO_STEPS)]} {
   set steps $::env(NRUTX_ECO_STEPS)
 }
-set incremental [expr {"ports" in $steps || "dfe_delay" in $steps || "repair" in $steps}]
+set incremental [expr {"ports" in $steps || "repair" in $steps}]
 if {$incremental} {
   global_route -start_incremental
 }
@@ -136,51 +136,6 @@ if {"ports" in $steps} {
     $buffer setPlacementStatus PLACED
     puts "nrutx eco: [$bterm getName] buffered by [$buffer getName]"
     incr index
-  }
-}
-
-# DFE CLOCK DELAY
-# In SHIFT the core and the DFE registers both run on clk_scan, and the FIFO pointer crossings
-# are then timed for hold between the core tree and the far shorter DFE tree. A chain of buffers
-# after the DFE test mux gives the DFE tree the core tree's delay, at about 18 ps a stage at the
-# slow corner. In FULL and ECO every clk_dfe crossing is bounded without clock latency, so the
-# chain changes nothing there.
-if {"dfe_delay" in $steps} {
-  set core_pins [all_registers -clock clk_core -clock_pins]
-  set dfe_pins [all_registers -clock clk_dfe -clock_pins]
-  set core_tree [expr {[nrutx_mean_arrival $core_pins] - [get_property [get_pins u_clocks.u_test_bypass.u_cell/Y] arrival_max_rise]}]
-  set dfe_mux u_clocks.u_dfe_test_mux.u_cell
-  set dfe_tree [expr {[nrutx_mean_arrival $dfe_pins] - [get_property [get_pins $dfe_mux/Y] arrival_max_rise]}]
-  set stages [expr {int(round(($core_tree - $dfe_tree) / 18.0))}]
-  puts [format "nrutx eco: core tree %.1f ps, DFE tree %.1f ps, %d delay stages" $core_tree $dfe_tree $stages]
-  if {$stages > 0} {
-    set mux [$block findInst $dfe_mux]
-    set root [[$mux findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$root getITerms] {
-      if {[$iterm getInst] ne $mux} {
-        lappend loads $iterm
-      }
-    }
-    lassign [$mux getLocation] x y
-    set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    set input $root
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set buffer [odb::dbInst_create $block $stage_master nrutx_dfe_clock_delay_$stage]
-      set output [odb::dbNet_create $block nrutx_dfe_clock_delay_${stage}_output]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set input $output
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $input
-    }
-    set dfe_tree [expr {[nrutx_mean_arrival $dfe_pins] - [get_property [get_pins $dfe_mux/Y] arrival_max_rise]}]
-    puts [format "nrutx eco: DFE tree %.1f ps with the delay" $dfe_tree]
   }
 }
 
