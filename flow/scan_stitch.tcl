@@ -78,6 +78,10 @@ set core_cells {}
 foreach cell [all_registers -clock clk_core -cells] {
   dict set core_cells [[sta::sta_to_db_inst $cell] getName] 1
 }
+# clk_core also reaches the registers behind the clk_cfg gate, which are not clk_core's own.
+foreach cell [all_registers -clock clk_cfg -cells] {
+  dict unset core_cells [[sta::sta_to_db_inst $cell] getName]
+}
 proc nrutx_chain_end_ok {inst core_cells} {
   set name [$inst getName]
   return [expr {[dict exists $core_cells $name] && ![string match *stage0* $name]}]
