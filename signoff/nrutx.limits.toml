@@ -146,3 +146,11 @@ max = 35677                      # clk_pll cycles, FULL
 [[goal]]
 figure = "bench_eco_symbol_cycles"
 max = 17536                      # clk_sr cycles, ECO
+
+# OUTLINE
+# Fixed at RTL freeze: 244.600 x 195.680 um, 1.25:1, with the 35% by 40% northeast
+# notch; the synthesized area fills the L to 54%.
+[[goal]]
+figure = "die_area_um2"
+min = 47863
+max = 47864
