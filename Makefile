@@ -13,7 +13,8 @@ PLACED_ODB   := $(NRUTX_RESULT_DIR)/3_place.odb
   check-latency check-reset check-modeswitch check-scan report-physical report-physical-final
 
 # CI
-test: model unit rtl-checks ci-bench ci-flow
+# The flow comes first because it is the longest chain, and under make -j the other checks run beside it.
+test: ci-flow ci-bench rtl-checks unit model
 
 unit:
 	set -e; for script in tests/unit/*/run.sh; do sh $$script; done
