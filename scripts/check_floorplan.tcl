@@ -1,6 +1,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set database [expr {[info exists ::env(NRUTX_CHECK_DB)] ? $::env(NRUTX_CHECK_DB) :
   "$root/build/flow/results/asap7/nrutx/base/3_place.odb"}]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 
 set failed [dict create]
 set passes 0
@@ -46,12 +47,29 @@ foreach name {NRUTX_UTILIZATION NRUTX_ASPECT NRUTX_NOTCH_WIDTH NRUTX_NOTCH_HEIGH
   set ::env($name) [dict get $settings $name]
 }
 
-# DATABASE
+# DATABASE AND CLOCKS
+# The flow constraints decide which registers belong to clk_core, so the slow views are read as well.
 if {![file exists $database]} {
   fail database "$database does not exist"
   finish
 }
-read_db $database
+suppress_message STA 1212
+set ::env(NRUTX_ROOT) $root
+set lib_dir $flow_home/platforms/asap7/lib/NLDM
+set libraries [lsearch -all -inline -not [glob -nocomplain $lib_dir/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_*.lib*] *FAKE*]
+set views [list {*}$libraries $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x32.lib]
+if {$libraries eq {} || [catch {
+  foreach library $views {
+    read_liberty $library
+  }
+  read_db $database
+  read_sdc $root/constraints/nrutx_flow.sdc
+  set core_registers [lmap cell [all_registers -clock clk_core -cells] {[sta::sta_to_db_inst $cell] getName}]
+} error]} {
+  set cause [expr {$libraries eq {} ? "no Liberty files in $lib_dir" : $error}]
+  fail database "the views, $database or the flow constraints cannot be read: $cause"
+  finish
+}
 source "$root/flow/geometry.tcl"
 nrutx_geometry
 foreach name {die_x die_y width height notch_x notch_y notch_w notch_h margin core_llx core_lly core_urx core_ury} {
@@ -376,6 +394,17 @@ proc successors {net chain} {
   return $found
 }
 
+# The scan ports are timed on clk_core, so a chain must start and end on a clk_core register,
+# and never end on a synchronizer's first stage.
+proc check_end {chain inst where} {
+  set name [$inst getName]
+  if {!($name in $::core_registers)} {
+    fail scan_ends "chain $chain $where on $name, which is not a clk_core register"
+  } elseif {$where eq "ends" && [string match *stage0* $name]} {
+    fail scan_ends "chain $chain ends on $name, a synchronizer's first stage"
+  }
+}
+
 set chain_count $::env(NRUTX_SCAN_CHAINS)
 set on_chain [dict create]
 set lengths {}
@@ -385,6 +414,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL" || [$scan_out getNet] eq "NULL"} {
     fail scan "scan_in\[$chain\] or scan_out\[$chain\] is missing or unconnected"
     continue
+  }
+
+  # Last register, back from scan_out through buffers and lockup latches
+  lassign [driver_of [$scan_out getNet]] net driver
+  while {$driver ne "NULL" && [string match DLL* [master [$driver getInst]]]} {
+    lassign [driver_of [[[$driver getInst] findITerm D] getNet]] net driver
+  }
+  if {$driver eq "NULL" || ![string match SDFH* [master [$driver getInst]]]} {
+    fail scan_ends "chain $chain ends on no scan register, scan_out\[$chain\] is driven from\
+      [expr {$driver eq "NULL" ? "net [$net getName]" : [pin_name $driver]}]"
+  } else {
+    check_end $chain [$driver getInst] ends
   }
 
   # Walk from scan_in
@@ -413,6 +454,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     dict set on_chain $name $chain
+    if {$flops == 0} {
+      check_end $chain $inst starts
+    }
     expect scan {!([string match *sync*stage0* $name] || [string match *_meta* $name]
       || ([string match u_clocks.* $name] && [regexp {sync|switch} $name]))} "synchronizer flop $name is on chain $chain"
     lassign [driver_of [[$inst findITerm CLK] getNet]] clock_net driver
@@ -447,5 +491,6 @@ expect scan {$unenabled == 0} "$unenabled scan flops have SE not driven from sca
 expect scan {[llength $lengths] < $chain_count || [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} \
   "chains are unbalanced: $lengths flops"
 pass scan "$chain_count chains of $lengths flops, $scan_flops scan flops, all on scan_en"
+pass scan_ends "every chain starts and ends on a clk_core register, never on a synchronizer's first stage"
 
 finish

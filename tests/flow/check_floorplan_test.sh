@@ -1,7 +1,7 @@
 #!/bin/bash
 root=$(cd "$(dirname "$0")/../.." && pwd)
 database=${NRUTX_CHECK_DB:-$root/build/flow/results/asap7/nrutx/base/3_place.odb}
-work=$root/build/flow/check_test
+work=${NRUTX_WORK:-$root/build/flow}/check_test
 mkdir -p "$work"
 passed=0
 failed=0
@@ -26,8 +26,9 @@ if [ ! -f "$database" ]; then
   exit 1
 fi
 
+# The good database must pass every rule, the chain ends included.
 run_check "$database" "$work/good.log"
-if [ $? -eq 0 ]; then
+if [ $? -eq 0 ] && grep -q "^ok   scan_ends:" "$work/good.log"; then
   result ok "placed database passes"
 else
   result fail "placed database fails, see $work/good.log"
@@ -37,7 +38,8 @@ if ! NRUTX_CHECK_DB=$database NRUTX_BROKEN_DIR=$work openroad -no_init -exit \
     "$root/tests/flow/break_floorplan.tcl" > "$work/break.log" 2>&1; then
   result fail "broken copies were not written, see $work/break.log"
 else
-  for case in "rotated_macro:FAIL macro_orientation" "moved_pin:FAIL pins: pusch_data[0]"; do
+  for case in "rotated_macro:FAIL macro_orientation" "moved_pin:FAIL pins: pusch_data[0]" \
+      "chain_end_dfe:FAIL scan_ends: chain 7 ends on"; do
     name=${case%%:*}
     expected=${case#*:}
     run_check "$work/$name.odb" "$work/$name.log"
