@@ -64,7 +64,14 @@ if {$libraries eq {} || [catch {
   }
   read_db $database
   read_sdc $root/constraints/nrutx_flow.sdc
-  set core_registers [lmap cell [all_registers -clock clk_core -cells] {[sta::sta_to_db_inst $cell] getName}]
+  set cfg_registers [lmap cell [all_registers -clock clk_cfg -cells] {[sta::sta_to_db_inst $cell] getName}]
+  set core_registers {}
+  foreach cell [all_registers -clock clk_core -cells] {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {$name ni $cfg_registers} {
+      lappend core_registers $name
+    }
+  }
 } error]} {
   set cause [expr {$libraries eq {} ? "no Liberty files in $lib_dir" : $error}]
   fail database "the views, $database or the flow constraints cannot be read: $cause"
