@@ -43,9 +43,11 @@ if {$north_channel < 6.0} {
   error [format "north row channels of %.2f um are too narrow" $north_channel]
 }
 
+# Twiddle 1 stands 1.08 um below twiddle 0. Abutted, the router left an M4 spacing violation
+# between twiddle 0's lowest data pin and twiddle 1's top edge in r06 and r07.
 set x $row_west
 nrutx_macro $twiddle_0 $x [expr {$row_top - $rom_height}] MY
-nrutx_macro $twiddle_1 $x [expr {$row_top - 2 * $rom_height}] MY
+nrutx_macro $twiddle_1 $x [expr {$row_top - 2 * $rom_height - 1.08}] MY
 set x [expr {$x + $rom_width + $north_channel}]
 nrutx_macro $twiddle_2 $x [expr {$row_top - $rom_height}] R0
 set x [expr {$x + $rom_width}]
