@@ -39,41 +39,10 @@ export PRE_FINAL_REPORT_TCL  = $(NRUTX_BACKEND)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(NRUTX_BACKEND)/final_post.tcl
 
 # STAGE INPUTS
+# The repair margins above are read from the floorplan on, so config.mk lists this file there too.
 $(NRUTX_RESULTS)/4_1_cts.odb: $(NRUTX_BACKEND)/cts_pre.tcl $(NRUTX_BACKEND)/cts_post.tcl \
-  $(NRUTX_BACKEND)/report.tcl $(NRUTX_FLOW)/backend.mk
-$(NRUTX_RESULTS)/5_1_grt.odb: $(NRUTX_BACKEND)/groute_post.tcl
-
-# ECO STAGE
-# Runs with FLOW_VARIANT set to the ECO's variant. It reads the routed database of the base
-# variant and leaves 6_1_fill.odb and its SDC, so that do-6_report and do-gds finish it.
-NRUTX_ECO_SOURCE ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-NRUTX_ECO_DRC    ?= $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_route_drc.rpt
-
-.PHONY: nrutx-eco
-nrutx-eco:
-	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
-	set -o pipefail; NRUTX_ECO_SOURCE=$(NRUTX_ECO_SOURCE) NRUTX_ECO_DRC=$(NRUTX_ECO_DRC) \
-	  $(OPENROAD_CMD) -no_splash $(NRUTX_BACKEND)/eco.tcl 2>&1 | tee $(LOG_DIR)/6_0_eco.log
-
-# HAND-OFF VIEWS
-# Each Liberty view is written in a session that holds only its own corner, because with both
-# corners loaded the fast view takes the slow clock-to-output. ASAP7 has one set of extraction
-# rules, so the SPEF of each corner is the same extraction.
-NRUTX_VIEWS ?= $(NRUTX_ROOT)/build/views
-NRUTX_VIEW_MODES ?= FULL ECO
-
-.PHONY: nrutx-views
-nrutx-views:
-	mkdir -p $(NRUTX_VIEWS) $(LOG_DIR)
-	cp $(RESULTS_DIR)/6_final.gds $(NRUTX_VIEWS)/nrutx.gds
-	cp $(RESULTS_DIR)/6_final.v $(NRUTX_VIEWS)/nrutx.v
-	for corner in $(CORNERS); do cp $(RESULTS_DIR)/6_final.spef $(NRUTX_VIEWS)/nrutx_$$corner.spef; done
-	cp $(NRUTX_ROOT)/constraints/nrutx_full.sdc $(NRUTX_ROOT)/constraints/nrutx_eco.sdc \
-	  $(NRUTX_ROOT)/constraints/nrutx_shift.sdc $(NRUTX_ROOT)/constraints/nrutx_common.tcl $(NRUTX_VIEWS)/
-	set -o pipefail; NRUTX_VIEWS=$(NRUTX_VIEWS) \
-	  $(OPENROAD_CMD) -no_splash $(NRUTX_BACKEND)/views_physical.tcl 2>&1 | tee $(LOG_DIR)/7_views_physical.log
-	set -o pipefail; for corner in $(CORNERS); do for mode in $(NRUTX_VIEW_MODES); do \
-	  NRUTX_VIEWS=$(NRUTX_VIEWS) NRUTX_VIEW_CORNER=$$corner NRUTX_VIEW_MODE=$$mode \
-	  $(OPENROAD_CMD) -no_splash $(NRUTX_BACKEND)/views_liberty.tcl 2>&1 \
-	  | tee $(LOG_DIR)/7_views_liberty_$${mode}_$$corner.log || exit 1; done; done
-	ls -l $(NRUTX_VIEWS)
+  $(NRUTX_BACKEND)/report.tcl $(NRUTX_FLOW)/backend.mk $(NRUTX_CONSTRAINTS)
+$(NRUTX_RESULTS)/5_1_grt.odb: $(NRUTX_BACKEND)/groute_post.tcl $(NRUTX_BACKEND)/report.tcl
+$(NRUTX_RESULTS)/5_2_route.odb: $(NRUTX_BACKEND)/droute_post.tcl
+$(NRUTX_LOGS)/6_report.log: $(NRUTX_BACKEND)/final_pre.tcl $(NRUTX_BACKEND)/final_post.tcl \
+  $(NRUTX_BACKEND)/report.tcl

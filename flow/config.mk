@@ -78,14 +78,21 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
 # STAGE INPUTS
-# ORFS tracks the netlist and kit files only; the hooks below decide each stage too.
-NRUTX_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+# ORFS tracks the netlist, the SDC and the kit files only, so the project's own files are added to
+# the step that reads them. Every file named here is compared by content (flow/stages.py).
+NRUTX_RESULTS      = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+NRUTX_LOGS         = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+NRUTX_CONSTRAINTS  = $(SDC_FILE) $(NRUTX_ROOT)/constraints/nrutx_common.tcl /opt/signoff/sdc.tcl
+$(NRUTX_RESULTS)/1_1_yosys_canonicalize.rtlil: $(NRUTX_FLOW)/config.mk $(NRUTX_CONSTRAINTS)
 $(NRUTX_RESULTS)/2_1_floorplan.odb: $(NRUTX_FLOW)/floorplan_size.tcl $(NRUTX_FLOW)/floorplan.tcl \
-  $(NRUTX_FLOW)/geometry.tcl $(NRUTX_FLOW)/pins.tcl $(NRUTX_FLOW)/scan_swap.tcl $(NRUTX_FLOW)/config.mk
+  $(NRUTX_FLOW)/geometry.tcl $(NRUTX_FLOW)/pins.tcl $(NRUTX_FLOW)/scan_swap.tcl $(NRUTX_FLOW)/config.mk \
+  $(NRUTX_FLOW)/backend.mk
 $(NRUTX_RESULTS)/2_2_floorplan_macro.odb: $(NRUTX_FLOW)/macros.tcl
 $(NRUTX_RESULTS)/2_4_floorplan_pdn.odb: $(NRUTX_FLOW)/pdn.tcl
 $(NRUTX_RESULTS)/3_3_place_gp.odb: $(NRUTX_FLOW)/scan_stitch.tcl
 $(NRUTX_RESULTS)/3_5_place_dp.odb: $(NRUTX_FLOW)/supply_connect.tcl
 
-# BACK END
+# BACK END, ECO AND HAND-OFF VIEWS
 include $(NRUTX_FLOW)/backend.mk
+include $(NRUTX_FLOW)/eco.mk
+include $(NRUTX_FLOW)/views.mk
