@@ -116,8 +116,8 @@ if {"ports" in $steps} {
     if {$buffered} {
       continue
     }
-    set buffer [odb::dbInst_create $block $buffer_master nrutx_port_buffer_$index]
-    set inner [odb::dbNet_create $block nrutx_port_buffer_${index}_net]
+    set buffer [odb::dbInst_create $block $buffer_master nrutx_eco_port_buffer_$index]
+    set inner [odb::dbNet_create $block nrutx_eco_port_buffer_${index}_net]
     if {[$bterm getIoType] eq "INPUT"} {
       foreach iterm [$net getITerms] {
         $iterm disconnect
