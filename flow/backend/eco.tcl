@@ -50,13 +50,13 @@ foreach net [$block getNets] {
 }
 
 # EDITS
-# Every step runs unless NRUTX_ECO_STEPS names fewer of them: rows, ports, repair.
+# Every step runs unless NRUTX_ECO_STEPS names fewer of them: rows, ports, repair, shift_hold.
 # Steps that add cells need the incremental global route for their new nets.
-set steps {rows ports repair}
+set steps {rows ports repair shift_hold}
 if {[info exists ::env(NRUTX_ECO_STEPS)]} {
   set steps $::env(NRUTX_ECO_STEPS)
 }
-set incremental [expr {"ports" in $steps || "repair" in $steps}]
+set incremental [expr {"ports" in $steps || "repair" in $steps || "shift_hold" in $steps}]
 if {$incremental} {
   global_route -start_incremental
 }
@@ -142,6 +142,18 @@ if {"ports" in $steps} {
 if {"repair" in $steps} {
   repair_design_helper
   repair_timing_helper
+}
+
+# SHIFT HOLD
+# In SHIFT the core and DFE trees both run on clk_scan. The tree step matches their means, but
+# their spreads overlap, and r07 missed hold by 33 ps from the core side's Gray pointers into
+# the DFE side's synchronizers. Hold is repaired once more with the SHIFT constraints read over
+# the flow's. The stage still writes the flow's SDC, which it read.
+if {"shift_hold" in $steps} {
+  source $::env(NRUTX_ROOT)/constraints/nrutx_shift.sdc
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin 10 -verbose
+  nrutx_report eco_shift
 }
 detailed_placement
 check_placement -verbose
@@ -240,5 +252,5 @@ global_connect
 check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
