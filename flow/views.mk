@@ -3,7 +3,7 @@
 # corners loaded the fast view takes the slow clock-to-output. ASAP7 has one set of extraction
 # rules, so the SPEF of each corner is the same extraction.
 NRUTX_VIEWS ?= $(NRUTX_ROOT)/build/views
-NRUTX_VIEW_MODES ?= FULL ECO
+NRUTX_VIEW_MODES ?= FULL ECO SHIFT
 
 .PHONY: nrutx-views
 nrutx-views:
