@@ -146,15 +146,57 @@ if {"repair" in $steps} {
 
 # SHIFT HOLD
 # In SHIFT the core and DFE trees both run on clk_scan. The tree step matches their means, but
-# their spreads overlap, and r07 missed hold by 33 ps from the core side's Gray pointers into
-# the DFE side's synchronizers. Hold is repaired once more with the SHIFT constraints read over
-# the flow's. The stage still writes the flow's SDC, which it read.
+# their spreads overlap, and r07 missed hold by up to 33 ps from the core side's Gray pointers into
+# the DFE side's synchronizers. A repair_timing under the SHIFT constraints took 1,071 buffers
+# for its margin and cost FULL 444 ps of setup, so delay buffers go only ahead of the
+# synchronizers' first stages, whose paths are crossings without a hold relation in FULL and ECO.
+# The SHIFT constraints are read over the flow's, and the stage still writes the flow's SDC.
 if {"shift_hold" in $steps} {
   source $::env(NRUTX_ROOT)/constraints/nrutx_shift.sdc
   set_propagated_clock [all_clocks]
-  repair_timing -hold -hold_margin 10 -verbose
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set first_stages {}
+  foreach inst [$block getInsts] {
+    if {[string match *stage0* [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+      lappend first_stages $inst
+    }
+  }
+  set added 0
+  for {set round 0} {$round < 12} {incr round} {
+    set short {}
+    foreach inst $first_stages {
+      set slack [get_property [get_pins [$inst getName]/D] slack_min]
+      if {$slack ne "INF" && $slack < 10.0} {
+        lappend short $inst
+      }
+    }
+    if {$short eq {}} {
+      break
+    }
+    foreach inst $short {
+      set pin [$inst findITerm D]
+      set input [$pin getNet]
+      set buffer [odb::dbInst_create $block $delay_master nrutx_shift_hold_$added]
+      set output [odb::dbNet_create $block nrutx_shift_hold_${added}_output]
+      $pin disconnect
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $pin connect $output
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  foreach inst $first_stages {
+    set slack [get_property [get_pins [$inst getName]/D] slack_min]
+    if {$slack ne "INF" && $slack < 10.0} {
+      puts [format "nrutx eco: SHIFT hold at %s/D still %.1f ps" [$inst getName] $slack]
+    }
+  }
+  puts "nrutx eco: $added delay buffers ahead of synchronizer first stages for SHIFT hold"
   nrutx_report eco_shift
 }
+
 detailed_placement
 check_placement -verbose
 
