@@ -37,7 +37,14 @@ cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
 # OWN CHECKS
-own-checks: check-latency check-reset check-modeswitch check-scan report-physical
+# Sign-off runs them on the routed database, which make views has written by then.
+FINAL_ODB     := $(NRUTX_RESULT_DIR)/6_final.odb
+FINAL_NETLIST := $(NRUTX_RESULT_DIR)/6_final.v
+FINAL_SPEF    := $(NRUTX_RESULT_DIR)/6_final.spef
+
+.PHONY: check-reset-netlist check-modeswitch-netlist check-scan-placed
+
+own-checks: check-latency check-reset check-reset-netlist check-modeswitch check-modeswitch-netlist check-scan report-physical
 
 check-latency:
 	scripts/check_decision_latency
@@ -45,22 +52,32 @@ check-latency:
 check-reset:
 	scripts/check_reset_xstate
 
+check-reset-netlist:
+	scripts/check_reset_xstate --netlist $(FINAL_NETLIST) --build build/own/reset_xstate_netlist
+
 check-modeswitch:
 	scripts/check_modeswitch
 
+check-modeswitch-netlist:
+	scripts/check_modeswitch --odb $(FINAL_ODB) --spef $(FINAL_SPEF) --netlist $(FINAL_NETLIST) \
+	  --build build/own/modeswitch_netlist
+
 check-scan:
-	scripts/check_scan_shift --odb $(PLACED_ODB)
+	scripts/check_scan_shift --odb $(FINAL_ODB)
+
+check-scan-placed:
+	scripts/check_scan_shift --odb $(PLACED_ODB) --build build/own/scan_shift_placed
 
 report-physical:
 	NRUTX_DB=$(PLACED_ODB) openroad -no_init -no_splash -exit scripts/report_physical.tcl
 
 report-physical-final:
-	NRUTX_DB=$(NRUTX_RESULT_DIR)/6_final.odb NRUTX_REQUIRE_TREE=1 openroad -no_init -no_splash -exit scripts/report_physical.tcl
+	NRUTX_DB=$(FINAL_ODB) NRUTX_REQUIRE_TREE=1 openroad -no_init -no_splash -exit scripts/report_physical.tcl
 
 own-tests:
 	tests/own/test_decision_latency.sh
-	tests/own/test_reset_xstate.sh
-	tests/own/test_modeswitch.sh
+	tests/own/test_reset_xstate.sh $(FINAL_NETLIST)
+	tests/own/test_modeswitch.sh $(FINAL_ODB)
 	tests/own/test_scan_shift.sh
 	tests/own/test_report_physical.sh $(PLACED_ODB)
 

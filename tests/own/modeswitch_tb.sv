@@ -105,7 +105,33 @@ module modeswitch_tb;
         phases = phases + 1;
       fall_time = $realtime;
     end else if (rst_n === 1'b1) begin
-      harness_fail("clk_core is unknown");
+      run_fail("clk_core is unknown");
+    end
+  end
+
+  // The same at the clock pins of the registers, which in a run of the
+  // netlist's clock unit are behind the clock tree. Reported only.
+  real leaf_rise;
+  real leaf_fall;
+  real leaf_min_high;
+  real leaf_min_low;
+
+  initial begin
+    leaf_rise     = -1.0;
+    leaf_fall     = -1.0;
+    leaf_min_high = 1.0e9;
+    leaf_min_low  = 1.0e9;
+  end
+
+  always @(dut.clk_core) begin
+    if (dut.clk_core === 1'b1) begin
+      if (leaf_fall >= 0.0 && $realtime - leaf_fall < leaf_min_low)
+        leaf_min_low = $realtime - leaf_fall;
+      leaf_rise = $realtime;
+    end else if (dut.clk_core === 1'b0) begin
+      if (leaf_rise >= 0.0 && $realtime - leaf_rise < leaf_min_high)
+        leaf_min_high = $realtime - leaf_rise;
+      leaf_fall = $realtime;
     end
   end
 
@@ -329,6 +355,8 @@ module modeswitch_tb;
       $display("MEASURED phases %0d", phases);
       $display("MEASURED min_high_ps %0d at %0.3f ns", $rtoi(min_high * 1000.0 + 0.5), min_high_at);
       $display("MEASURED min_low_ps %0d at %0.3f ns", $rtoi(min_low * 1000.0 + 0.5), min_low_at);
+      $display("MEASURED register_clock_ps %0d high %0d low", $rtoi(leaf_min_high * 1000.0 + 0.5),
+               $rtoi(leaf_min_low * 1000.0 + 0.5));
       $display("MEASURED samples %0d of %0d", sample_next, sample_total);
       $display("MEASURED mismatches %0d", mismatches);
       $display("MEASURED gaps %0d", gaps);
