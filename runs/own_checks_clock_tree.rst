@@ -49,8 +49,15 @@ unit's scan flops are tied low, because scan_en is low throughout.
      - 530 ps high, 469 ps low
      - 7,212 of 7,212, none lost or repeated
      - 1.5 min
+   * - clock unit, FF delays
+     - 502 ps high, 497 ps low
+     - 515 ps high, 484 ps low
+     - 7,212 of 7,212, none lost or repeated
+     - 1.4 min
 
-Both push orders give the same figures. The tree's rise and fall delays
+Both push orders give the same figures. The shortest phase lies in steady
+FULL operation (at 32.8 us), where the AO22 cells' rise and fall delays
+narrow clk_pll's low phase, so no switch gave a shorter one. The tree's rise and fall delays
 differ by about 30 ps at SS, so the low phase at the registers is 31 ps
 shorter than at the bypass output. That figure is reported but not held to
 the 450 ps limit, because it covers one leaf of the tree only.
@@ -74,4 +81,4 @@ Not run
 -------
 
 The checks have not run on 6_final.odb with its SPEF, which is what make
-signoff gives them, and no run used the FF corner.
+signoff gives them. The reset and scan checks ran without delays.
