@@ -150,7 +150,9 @@ if {"repair" in $steps} {
 # the DFE side's synchronizers. A repair_timing under the SHIFT constraints took 1,071 buffers
 # for its margin and cost FULL 444 ps of setup, so delay buffers go only ahead of the
 # synchronizers' first stages, whose paths are crossings without a hold relation in FULL and ECO.
-# The SHIFT constraints are read over the flow's, and the stage still writes the flow's SDC.
+# The SHIFT constraints are read over the flow's, whose leftover exceptions make this session's
+# other SHIFT figures unreliable, so only these pins are judged here. The stage still writes
+# the flow's SDC.
 if {"shift_hold" in $steps} {
   source $::env(NRUTX_ROOT)/constraints/nrutx_shift.sdc
   set_propagated_clock [all_clocks]
@@ -194,7 +196,6 @@ if {"shift_hold" in $steps} {
     }
   }
   puts "nrutx eco: $added delay buffers ahead of synchronizer first stages for SHIFT hold"
-  nrutx_report eco_shift
 }
 
 detailed_placement
