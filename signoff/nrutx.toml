@@ -111,3 +111,16 @@ reason = "registers are word addressed, so the byte address bits are ignored"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to the next, clocked like the flop before them"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.txt"
+built = "build/views/*.txt"
