@@ -10,7 +10,7 @@ include flow/Makefile.inc
 PLACED_ODB   := $(NRUTX_RESULT_DIR)/3_place.odb
 
 .PHONY: test unit rtl-checks ci-bench ci-flow early model cases signoff own-checks own-tests \
-  check-latency check-reset check-modeswitch check-scan report-physical report-physical-final
+  check-latency check-reset check-modeswitch check-scan report-physical report-physical-final report-paths
 
 # CI
 # The flow comes first because it is the longest chain, and under make -j the other checks run beside it.
@@ -57,6 +57,12 @@ report-physical:
 
 report-physical-final:
 	NRUTX_DB=$(NRUTX_ECO_DIR)/6_final.odb NRUTX_REQUIRE_TREE=1 openroad -no_init -no_splash -exit scripts/report_physical.tcl
+
+# Worst paths by group in each mode at SS, for the run records, in build/report_paths/.
+NRUTX_DB ?= $(NRUTX_ECO_DIR)/6_final.odb
+
+report-paths:
+	NRUTX_DB=$(NRUTX_DB) openroad -no_init -no_splash -exit scripts/report_paths.tcl
 
 own-tests:
 	tests/own/test_decision_latency.sh
