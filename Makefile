@@ -91,5 +91,5 @@ own-tests:
 # SIGN-OFF
 # The whole flow to GDS and the views, the project's own checks, then every check of signoff.
 signoff: views
-	$(MAKE) -k own-checks report-physical-final; status=$$?; \
+	$(MAKE) -k own-checks report-physical-final report-paths; status=$$?; \
 	signoff run $(CONFIG) -j 8; exit $$(( status || $$? ))

@@ -153,6 +153,12 @@ emit "\nSUMMARY"
 foreach line $summary {
   emit $line
 }
+
+# OpenSTA disables the clk_cfg gate's clock arc while scan_en holds its test enable at 1, so
+# clk_cfg starts at the gate without the tree ahead of it. signoff's slack times that gate.
+if {$mode eq "SHIFT"} {
+  emit "note: clk_cfg paths in SHIFT start at the clk_cfg gate without the tree delay ahead of it (OpenSTA, gate's SE held at 1); signoff's slack check is the judge there"
+}
 file mkdir [file dirname $record]
 set channel [open $record w]
 puts -nonewline $channel $report
