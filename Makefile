@@ -90,6 +90,7 @@ own-tests:
 
 # SIGN-OFF
 # The whole flow to GDS and the views, the project's own checks, then every check of signoff.
+# SIGNOFF_ARGS=--record adds the run's row to runs/signoff.csv.
 signoff: views
 	$(MAKE) -k own-checks report-physical-final report-paths; status=$$?; \
-	signoff run $(CONFIG) -j 8; exit $$(( status || $$? ))
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS); exit $$(( status || $$? ))
