@@ -50,13 +50,14 @@ foreach net [$block getNets] {
 }
 
 # EDITS
-# Every step runs unless NRUTX_ECO_STEPS names fewer of them: rows, ports, repair, shift_hold.
+# Every step runs unless NRUTX_ECO_STEPS names fewer of them: rows, ports, clock_leaves, repair,
+# shift_hold.
 # Steps that add cells need the incremental global route for their new nets.
-set steps {rows ports repair shift_hold}
+set steps {rows ports clock_leaves repair shift_hold}
 if {[info exists ::env(NRUTX_ECO_STEPS)]} {
   set steps $::env(NRUTX_ECO_STEPS)
 }
-set incremental [expr {"ports" in $steps || "repair" in $steps || "shift_hold" in $steps}]
+set incremental [expr {[llength [lsearch -all -inline -not $steps rows]] > 0}]
 if {$incremental} {
   global_route -start_incremental
 }
@@ -136,6 +137,54 @@ if {"ports" in $steps} {
     $buffer setPlacementStatus PLACED
     puts "nrutx eco: [$bterm getName] buffered by [$buffer getName]"
     incr index
+  }
+}
+
+# CLOCK LEAVES
+# In r08 the clk_cfg leaf clknet_leaf_3_clk_cfg spread 41 sinks over 21 x 57 um, and 7 of them
+# took 70 ps of clock slew at TT against 60. A leaf with a sink over 60 ps at the slow corner is
+# split: its sinks over 55 ps move to a second leaf buffer at their centre, driven like the first.
+if {"clock_leaves" in $steps} {
+  set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  set slow_sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > 55.0} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      dict lappend slow_sinks [[$iterm getNet] getName] [list $iterm $slew]
+    }
+  }
+  set splits 0
+  dict for {name sinks} $slow_sinks {
+    set worst [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    if {$worst <= 60.0 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [[[lindex $sink 0] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $leaf_master nrutx_clock_leaf_$splits]
+    set output [odb::dbNet_create $block nrutx_clock_leaf_${splits}_output]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "nrutx eco: %s split, %d sinks to %s (worst %.1f ps at the slow corner)" \
+      $name [llength $sinks] [$buffer getName] $worst]
+    incr splits
   }
 }
 
