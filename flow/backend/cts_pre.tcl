@@ -31,10 +31,12 @@ foreach name {u_clocks.u_switch.u_cell u_clocks.u_test_bypass.u_cell u_clocks.u_
 }
 
 # CLOCK PIN BUFFERS
-# The clk_pll synchronizer flops hang on the pin beside the switch, and clk_scan meets both test
-# muxes straight from its pin. Each gets a buffer at the pin, the flops for a tree of their own
-# and clk_scan for a port buffer, while the switch keeps its input on the pin.
-foreach {port keep} {clk_pll u_clocks.u_switch.u_cell clk_scan {}} {
+# The clk_pll and clk_sr synchronizer flops hang on the pins beside the switch, and clk_scan meets
+# both test muxes straight from its pin. Each gets a buffer at the pin, the flops for a tree of
+# their own and clk_scan for a port buffer, while the switch keeps its input on the pin. In r08
+# clk_sr still drove its flops from the pin, which slowed its edge at the switch to 44 ps and put
+# ECO's insertion 14 ps above FULL's, at 355 ps against 350.
+foreach {port keep} {clk_pll u_clocks.u_switch.u_cell clk_sr u_clocks.u_switch.u_cell clk_scan {}} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] nrutx_${port}_buffer]
@@ -53,9 +55,9 @@ foreach {port keep} {clk_pll u_clocks.u_switch.u_cell clk_scan {}} {
   $buffer setPlacementStatus PLACED
 
   # In r06 the clk_pll synchronizer flops sat 50 um from their pin buffer, and its wire gave
-  # them 71 ps of clock slew at TT against 60. They move beside the buffer, where the tree
-  # step legalizes them.
-  if {$port ne "clk_pll"} {
+  # them 71 ps of clock slew at TT against 60. The synchronizer flops move beside their buffer,
+  # where the tree step legalizes them.
+  if {$port eq "clk_scan"} {
     continue
   }
   set row 0
