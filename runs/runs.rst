@@ -81,3 +81,25 @@ Runs
      - 52,874
      - 7,571 cells
      - r06_frozen_routed.rst
+   * - r07
+     - 26076ec RTL, flow of d876e57, ECO of 76fe840
+     - GDS, ECO stage, signoff subset (slack, clocks, electrical, crossings, routing)
+     - final +0.0365 (flow); signoff setup +0.0676
+     - 0
+     - flow +0.0264 SS, +0.0073 FF; signoff SHIFT -0.033
+     - 0
+     - 1 router marker, also after the ECO
+     - 53,212
+     - 7,609 cells
+     - r07_scan_clock_fixes.rst
+   * - r08
+     - 21ce3d4 to finish, d157466 for ECO, views and signoff
+     - GDS, ECO, views, own checks, whole signoff run (22 pass)
+     - final +0.0295 (flow); signoff setup +0.0688
+     - 0
+     - flow +0.0348 SS, +0.0097 FF; signoff hold +0.0097, SHIFT passes
+     - 0
+     - 0
+     - 53,557
+     - 7,619 cells
+     - r08_nofsm_eco.rst
