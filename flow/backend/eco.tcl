@@ -335,6 +335,28 @@ for {set attempt 1} {1} {incr attempt} {
     puts "nrutx eco: [$net getName] routed again, its pin $pin had no access point"
   }
 }
+
+# After a restart the router can stall on violations (63 in r09's first ECO run). The nets that
+# its report names are routed again, twice at most.
+for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
+  set channel [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+  set text [read $channel]
+  close $channel
+  set rerouted 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "nrutx eco: [detailed_route_num_drvs] violations, $rerouted of their nets routed again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 -droute_end_iter 10
+}
 puts "nrutx eco: [detailed_route_num_drvs] violations left by the router"
 puts "nrutx eco: [check_antennas] antenna violations"
 
