@@ -50,10 +50,12 @@ foreach net [$block getNets] {
 }
 
 # EDITS
-# Every step runs unless NRUTX_ECO_STEPS names fewer of them: rows, ports, clock_leaves, repair,
-# shift_hold.
+# NRUTX_ECO_STEPS names the steps: rows, ports, clock_leaves, repair, shift_hold.
 # Steps that add cells need the incremental global route for their new nets.
-set steps {rows ports clock_leaves repair shift_hold}
+# clock_leaves is left out unless named: in r09 and r10 its new leaf buffers displaced enough
+# cells that the router lost a scan enable pin's access (DRT-1231), and after the restart it
+# stalled on 63 and 68 violations across the die.
+set steps {rows ports repair shift_hold}
 if {[info exists ::env(NRUTX_ECO_STEPS)]} {
   set steps $::env(NRUTX_ECO_STEPS)
 }
