@@ -13,10 +13,9 @@ give what the chip team needs to place, clock, test and power the block.
 Outline
 =======
 
-The outline follows from the synthesized area at 54% utilization of the L
-and is fixed since RTL freeze. The figures are those the flow built in run
-r03.
-Coordinates are in um from the lower left corner of the bounding box.
+The outline follows from the synthesized area at 54% utilization of the L.
+Run r03 built it, and it is fixed since RTL freeze. Coordinates are in um
+from the lower left corner of the bounding box.
 
 .. list-table::
    :header-rows: 1
@@ -31,21 +30,32 @@ Coordinates are in um from the lower left corner of the bounding box.
      - 85.610 x 78.272
      - x 158.990-244.600, y 117.408-195.680
    * - L
-     - 41,162 um2 at 54.0%
+     - 41,162 um2
      - the box less the notch
 
+The L runs through (0, 0), (244.600, 0), (244.600, 117.408), (158.990,
+117.408), (158.990, 195.680) and (0, 195.680). The notch's inner corner is
+at (158.990, 117.408). The synthesized cells and macros fill the L to
+54.0%. After the clock tree, hold repair and the ECO stage, the final
+database of run r08 fills it to 55.2% (7,619 um2 of cells, 15,098 um2 of
+macros).
+
 The notch holds nothing of the block: no rows, no cells, no power grid and
-no routing. The block's database obstructs it on M1 to M9, and the LEF
-cuts the block's obstructions back to the L, so the channel-access engine
-can be placed in the notch and routed on every layer there. The block uses
-no layer above M7.
+no routing. The block's database obstructs it on M1 to M9, and the LEF cuts
+the block's obstructions back to the L, so the channel-access engine can be
+placed in the notch and routed on every layer there. The block uses no layer
+above M7.
 
 Pins
 ====
 
-Pins sit on the edge of the L, with their shapes inside the block. Their
-places are computed from the outline by the flow's pin script. The table
-gives them for the frozen outline of run r03, in order along each segment.
+Every signal pin is a shape 0.024 um wide and 0.240 um deep on the edge of
+the L, inside the block, so its centre sits 0.120 um inside the edge. The
+flow's pin script computes the places from the outline. The north and east
+edges of the bounding box carry no pin. The table gives the pins by edge
+and group, each segment from its first to its last pin centre.
+``nrutx_pin_order.txt`` lists all 264 signal pins with their centres and
+layers, edge by edge.
 
 .. list-table::
    :header-rows: 1
@@ -54,50 +64,97 @@ gives them for the frozen outline of run r03, in order along each segment.
      - Layer
      - Pitch (um)
      - Pins, in order
-   * - South, x 97.85-114.85
+   * - South, x 96.300-113.300
      - M5
      - 1.0
      - scan_in[0] to [7], scan_out[0] to [7], scan_en, test_mode, west to
        east
-   * - South, x 118.85-128.85 (middle)
+   * - South, x 117.300-127.300 (middle)
      - M5
      - 2.0
      - clk_pll, clk_sr, clk_scan, clk_dfe, rst_n, mode_eco, west to east
-   * - South, x 132.85-151.85
+   * - South, x 131.300-150.300
      - M5
      - 0.5
      - dfe_rst_n, dfe_valid, dfe_first, dfe_symbol[0] to [3], dfe_i[0] to
        [15], dfe_q[0] to [15], west to east
-   * - West, y 15.0-95.9 (lower half)
+   * - West, y 14.976-95.840 (lower half)
      - M4
-     - 1.26
+     - 1.244
      - pusch_valid, pusch_data[0] to [63], pusch_ready, south to north
-   * - West, y 99.8-185.7 (upper half)
+   * - West, y 99.840-185.696 (upper half)
      - M4
-     - 0.78
-     - s_axi_* in name order, then grant_candidate, grant_event,
-       grant_valid and cfg_phase, south to north
-   * - Notch vertical edge, x 158.990, y 118.41-124.41
+     - 0.767
+     - s_axi_* in name order (s_axi_aresetn among them), then
+       grant_candidate[0] and [1], grant_event[0] and [1], grant_valid and
+       cfg_phase, south to north
+   * - Notch vertical edge, x 158.990, y 118.408-124.408
      - M4
      - 1.0
-     - lbt_valid, lbt_pass[0] and [1], lbt_candidate[0] and [1],
-       lbt_mask[0] and [1], from the inner corner up
-   * - Notch horizontal edge, y 117.408, x 159.99-173.99
+     - the seven decision pins (below)
+   * - Notch horizontal edge, y 117.408, x 159.990-173.990
      - M5
      - 1.0
-     - lbt_slot_sample[0] to [14], from the inner corner east
+     - lbt_slot_sample[0] to [14] (below)
+
+The notch pins are listed in the order of ``nrutx_notch_pins.txt``, from the
+north end of the vertical edge down to the inner corner and then east along
+the horizontal edge. The channel-access engine should place its pins from
+that file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pin
+     - Edge
+     - Centre (um)
+     - Layer
+   * - 1
+     - lbt_mask[1]
+     - vertical
+     - 158.870, 124.408
+     - M4
+   * - 2
+     - lbt_mask[0]
+     - vertical
+     - 158.870, 123.408
+     - M4
+   * - 3
+     - lbt_candidate[1]
+     - vertical
+     - 158.870, 122.408
+     - M4
+   * - 4
+     - lbt_candidate[0]
+     - vertical
+     - 158.870, 121.408
+     - M4
+   * - 5
+     - lbt_pass[1]
+     - vertical
+     - 158.870, 120.408
+     - M4
+   * - 6
+     - lbt_pass[0]
+     - vertical
+     - 158.870, 119.408
+     - M4
+   * - 7
+     - lbt_valid
+     - vertical
+     - 158.870, 118.408
+     - M4
+   * - 8 to 22
+     - lbt_slot_sample[0] to [14]
+     - horizontal
+     - 159.990 to 173.990 in steps of 1.0, 117.288
+     - M5
 
 The decision bits enter right at the inner corner, where the decision
 register sits, because the decision to first sample path is a fixed
 six-cycle pipeline and its first stage must be short. The slot timer enters
 just east of them, over the start selector.
-
-The exact notch pin order is a hand-off view. The back-end flow writes it
-from the routed database as ``nrutx_notch_pins.txt`` beside the other views.
-It lists each ``lbt_`` pin with its edge, centre and layer, from the north
-end of the vertical edge down to the inner corner and then east along the
-horizontal edge. The channel-access engine should place its pins from that
-file rather than from this table.
 
 Clocks
 ======
@@ -137,11 +194,97 @@ ends a cycle with cfg_phase high.
   restart of clk_core is timed on it.
 - Both sources must run through a mode switch, the old one until the switch
   has completed and the new one from its start.
-- Port delays count from the mean clock arrival at the block's registers.
-  The block's tree targets an insertion delay of at most 350 ps from each
-  source pin and 420 ps to the clk_cfg registers, so a neighbour's clock
-  should arrive about that much after the pin to keep the budgets below.
-  The tree is not built yet.
+
+Clock latency
+-------------
+
+Port budgets count from the mean clock arrival at the block's registers.
+A neighbour on the same clock should therefore clock its port registers at
+about the arrival below, or the budgets shift by the difference. The table
+gives the mean arrival from the pin at the registers of each clock, as
+sign-off measured it on run r08 with extracted parasitics.
+
+.. list-table:: Mean clock arrival at the registers, run r08 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - From pin
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - FULL
+     - clk_pll
+     - 297.6
+     - 230.9
+     - 194.3
+   * - clk_core
+     - ECO
+     - clk_sr
+     - 311.3
+     - 238.9
+     - 199.2
+   * - clk_core
+     - SHIFT
+     - clk_scan
+     - 298.0
+     - 231.3
+     - 194.6
+   * - clk_cfg
+     - FULL
+     - clk_pll
+     - 295.2
+     - 223.8
+     - 184.2
+   * - clk_cfg
+     - ECO
+     - clk_sr
+     - 308.9
+     - 231.9
+     - 189.0
+   * - clk_cfg
+     - SHIFT
+     - clk_scan
+     - 295.6
+     - 224.3
+     - 184.5
+   * - clk_dfe
+     - FULL and ECO
+     - clk_dfe
+     - 88.9
+     - 68.2
+     - 57.0
+   * - clk_scan (DFE side)
+     - SHIFT
+     - clk_scan
+     - 328.3
+     - 241.5
+     - 191.0
+   * - clk_pll
+     - every mode
+     - clk_pll
+     - 64.7
+     - 49.9
+     - 41.3
+   * - clk_sr
+     - every mode
+     - clk_sr
+     - 37.0
+     - 27.0
+     - 20.8
+
+clk_pll and clk_sr clock only the clock switch's own flops, and no port is
+timed against them. Every port register sits within 26 ps of its clock's
+mean arrival in run r08 (clk_core at SS, the widest).
+
+The flow's own report on run r08 gives clk_core's skew as 57.2 ps at SS and
+51.1 ps at FF in both modes (limit 80 ps). At SS the insertion from clk_pll
+to clk_core's sinks ranges from 284.2 to 341.4 ps (limit 350 ps) and to
+clk_cfg's registers from 293.0 to 313.9 ps (limit 420 ps). From clk_sr it
+reached 355.0 ps, over the 350 ps limit, because clk_sr still drove its
+switch synchronizer flops straight from the pin. That pin now has a buffer
+as clk_pll's has (commit e5f396f).
 
 Mode switch
 ===========
@@ -282,12 +425,17 @@ Test mode
   open) and on the DFE side of the FIFO.
 - ``scan_en`` high shifts, low captures. The clock gate of clk_cfg takes
   scan_en as its test enable.
-- There are eight chains, scan_in[i] to scan_out[i], balanced by location.
-  Run r03 stitched 7,923 flops into them, with two lockup latches where a
-  chain changes clock branch.
+- clk_scan runs at 100 MHz. The scan ports are timed against clk_core with
+  40% of the period outside the block, as in the table of port budgets.
+- There are eight chains, scan_in[i] to scan_out[i], stitched by location.
+  Every chain starts and ends on a clk_core register. Chain 2 passes through
+  the clk_cfg registers and chain 5 through the DFE side, each with a
+  lockup latch where it leaves clk_core and another where it returns.
+- Every scan port is buffered at the pin, so no chain flop faces a port
+  directly.
 - The scan flops are SDFH cells with a QN output only, so every flop
-  inverts and a chain's output is its input inverted once per flop. The
-  pattern tool takes the inversions from the netlist.
+  inverts. A chain with an odd number of flops gives its input inverted at
+  scan_out. The pattern tool takes the inversions from the netlist.
 - The switch synchronizers, the registers that rst_n sets asynchronously
   and the first stage of every synchronizer are not on the chains.
 - The core reset is released only once a functional source has run after
@@ -298,6 +446,29 @@ Test mode
   underflows, because the block cannot compute samples fast enough at
   100 MHz.
 
+The chains of run r08 hold 7,915 flops. The scan shift check passed a
+pattern through each of them on the run's placed database.
+
+.. list-table:: Scan chains, run r08
+   :header-rows: 1
+
+   * - Chain
+     - Flops (shift length)
+     - Lockup latches
+     - scan_out against scan_in
+   * - 0, 1, 3, 4, 6
+     - 989
+     - none
+     - inverted
+   * - 2, 5
+     - 990
+     - 2
+     - not inverted
+   * - 7
+     - 990
+     - none
+     - not inverted
+
 Power and IR drop
 =================
 
@@ -305,44 +476,103 @@ VDD and VSS come in on the block's M7 straps (0.544 um wide, 10.8 um
 pitch), which are its supply pins and cover the L. Below them the grid has
 M5 and M6 straps over the core that drop onto every macro's M4 rails, and
 M1 and M2 follow-pins. The notch has no grid, so the chip's grid over the
-notch serves the channel-access engine alone.
+notch serves the channel-access engine alone. M8 and M9 are free over the
+whole block for the chip's grid and routing.
 
-The block's static IR-drop limit is 3% per rail, measured from its M7 pins,
-at the workload's power with 5 mW for each of its 13 SRAM macros. Drops add
-across levels, so the block's own drop counts against the chip's budget.
-The chip's grid must hold its drop down to the block's pins within the
-chip's budget less the block's 3%. The block's power at the workload has
-not been measured yet.
+nrutx is one flat level with no hardened block inside, so the whole 3%
+static drop per rail is this block's own share. Drops add across levels, so
+the chip's grid must hold its drop down to the block's M7 pins within the
+chip's budget less the block's 3%. Sign-off measures the drop from the M7
+pins with ideal supplies there, at TT (0.7 V), with the power of the
+testbench's sustained FULL workload and 5 mW for each of the 13 SRAM
+macros.
+
+.. list-table:: Static IR drop, run r08
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.7 V
+     - Limit
+     - Worst place
+   * - VDD
+     - 9.55 mV
+     - 1.36%
+     - 3%
+     - twiddle macro u_ifft.u_twiddle.u_rom2 at (61.68, 173.57)
+   * - VSS
+     - 10.2 mV
+     - 1.45%
+     - 3%
+     - the same macro, at (61.68, 173.18)
+
+The block draws 119.2 mW at TT in that workload (run r08), 101.6 mW of it
+in the SRAM macros. The macros' power comes from their typical-only views,
+so the power and the drop are estimates.
 
 Hand-off views
 ==============
 
-Every view comes from the back-end flow (clock tree, routing, ECO and a
-view step that writes them together), which is still being brought up.
-None of them exists today.
+``make views`` writes every view into ``build/views`` from the final
+database of the ECO stage. The text views of run r08 (LEF, pin order and
+Liberty) are also kept in the repository under ``views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - File
+     - Holds
+     - Leaves out
    * - GDS
-     - the routed layout
-   * - LEF
-     - the L outline inside the bounding box, the pins, and obstructions
-       cut back to the L, so the notch is free on every layer
-   * - Liberty
-     - timing abstracts for each corner (slow and fast) and functional
-       mode (FULL, ECO), with timing through the SRAMs marked as an
-       estimate, because their views are typical only
+     - nrutx.gds
+     - the routed layout, with the standard cells merged in
+     - the layout of the 13 SRAM macros, which stand as empty cells named
+       after the kit's fakeram macros, because the kit has no layout for
+       them
    * - Routed netlist
-     - Verilog of the final database, with the scan chains stitched
+     - nrutx.v
+     - Verilog of the final database, with the scan chains stitched and the
+       tree, hold and port buffers in place
+     - physical-only cells (taps, fill) and the supply connections
+   * - LEF
+     - nrutx.lef
+     - the bounding box as SIZE, the signal pins, the M7 supply pins, and
+       obstructions on M1 to M7 (and the Vt layers) cut back to the L, so
+       the notch is free on every layer for the channel-access engine
+     - the L as an outline. LEF gives a block only its box, so a
+       floorplanner that checks boxes for overlap must be told that the
+       channel-access engine sits inside nrutx's box
    * - SPEF
-     - parasitics of the routed database for each corner (ASAP7 has one set
-       of extraction rules, so both come from one extraction)
+     - nrutx_slow.spef, nrutx_fast.spef
+     - parasitics of the routed database, one file for each corner
+     - a difference between the corners. ASAP7 has one set of extraction
+       rules, so both files come from one extraction
    * - SDC
-     - the block's constraints for FULL, ECO and SHIFT, with their common
-       part
-   * - Notch pin order
-     - ``nrutx_notch_pins.txt``, the ``lbt_`` pins in order with edge,
-       centre and layer
+     - nrutx_full.sdc, nrutx_eco.sdc, nrutx_shift.sdc, with
+       nrutx_common.tcl
+     - the block's constraints for each mode, for timing its routed
+       netlist. Each sources nrutx_common.tcl (from ``constraints/`` or
+       ``$NRUTX_ROOT/constraints``) and the sign-off tool's ``sdc.tcl``,
+       which places the port delays at the mean clock arrival
+     - the flow's own constraint, which times FULL with scan_en left free
+   * - Liberty
+     - nrutx_full_slow.lib, nrutx_full_fast.lib, nrutx_eco_slow.lib,
+       nrutx_eco_fast.lib, nrutx_shift_slow.lib, nrutx_shift_fast.lib
+     - a timing model for FULL, ECO and SHIFT at the slow and the fast
+       corner, each written in a session that holds its own corner alone
+       (with both loaded, the fast view takes the slow clock-to-output).
+       They hold the tree delay of each clock pin, the DFE outputs against
+       clk_dfe (clk_scan in SHIFT), and the checks of rst_n, dfe_rst_n and
+       mode_eco. They rest on the typical-only SRAM views, so their figures
+       are estimates
+     - the port drive, which the model would otherwise count into every
+       arc, and every arc of a port on clk_core or clk_cfg (LBT, PUSCH,
+       AXI4-Lite, grant status, cfg_phase and scan). Those clocks are made
+       inside the block, so the models carry no timing for them, and the
+       top must time these ports against the budgets above
+   * - Pin order
+     - nrutx_pin_order.txt, nrutx_notch_pins.txt
+     - every signal pin by edge with its centre and layer, and the ``lbt_``
+       pins in order along the notch
+     - the supply pins, which are in the LEF
