@@ -37,7 +37,7 @@ The L runs through (0, 0), (244.600, 0), (244.600, 117.408), (158.990,
 117.408), (158.990, 195.680) and (0, 195.680). The notch's inner corner is
 at (158.990, 117.408). The synthesized cells and macros fill the L to
 54.0%. After the clock tree, hold repair and the ECO stage, the final
-database of run r08 fills it to 55.2% (7,619 um2 of cells, 15,098 um2 of
+database of run r10 fills it to 55.2% (7,618 um2 of cells, 15,098 um2 of
 macros).
 
 The notch holds nothing of the block: no rows, no cells, no power grid and
@@ -202,9 +202,9 @@ Port budgets count from the mean clock arrival at the block's registers.
 A neighbour on the same clock should therefore clock its port registers at
 about the arrival below, or the budgets shift by the difference. The table
 gives the mean arrival from the pin at the registers of each clock, as
-sign-off measured it on run r08 with extracted parasitics.
+sign-off measured it on run r10 with extracted parasitics.
 
-.. list-table:: Mean clock arrival at the registers, run r08 (ps)
+.. list-table:: Mean clock arrival at the registers, run r10 (ps)
    :header-rows: 1
 
    * - Clock
@@ -216,75 +216,73 @@ sign-off measured it on run r08 with extracted parasitics.
    * - clk_core
      - FULL
      - clk_pll
-     - 297.6
-     - 230.9
-     - 194.3
+     - 297.8
+     - 231.1
+     - 194.5
    * - clk_core
      - ECO
      - clk_sr
-     - 311.3
-     - 238.9
-     - 199.2
+     - 295.7
+     - 229.4
+     - 193.0
    * - clk_core
      - SHIFT
      - clk_scan
-     - 298.0
-     - 231.3
-     - 194.6
+     - 298.4
+     - 231.6
+     - 194.9
    * - clk_cfg
      - FULL
      - clk_pll
-     - 295.2
-     - 223.8
-     - 184.2
+     - 295.6
+     - 224.2
+     - 184.5
    * - clk_cfg
      - ECO
      - clk_sr
-     - 308.9
-     - 231.9
-     - 189.0
+     - 293.6
+     - 222.5
+     - 183.0
    * - clk_cfg
      - SHIFT
      - clk_scan
-     - 295.6
-     - 224.3
-     - 184.5
+     - 296.2
+     - 224.8
+     - 184.9
    * - clk_dfe
      - FULL and ECO
      - clk_dfe
-     - 88.9
-     - 68.2
-     - 57.0
+     - 88.7
+     - 68.1
+     - 56.8
    * - clk_scan (DFE side)
      - SHIFT
      - clk_scan
-     - 328.3
-     - 241.5
-     - 191.0
+     - 330.1
+     - 242.7
+     - 191.8
    * - clk_pll
      - every mode
      - clk_pll
-     - 64.7
-     - 49.9
-     - 41.3
+     - 65.6
+     - 50.7
+     - 42.0
    * - clk_sr
      - every mode
      - clk_sr
-     - 37.0
-     - 27.0
-     - 20.8
+     - 58.2
+     - 42.5
+     - 33.4
 
 clk_pll and clk_sr clock only the clock switch's own flops, and no port is
 timed against them. Every port register sits within 26 ps of its clock's
-mean arrival in run r08 (clk_core at SS, the widest).
+mean arrival in run r10 (clk_core at SS, the widest).
 
-The flow's own report on run r08 gives clk_core's skew as 57.2 ps at SS and
-51.1 ps at FF in both modes (limit 80 ps). At SS the insertion from clk_pll
-to clk_core's sinks ranges from 284.2 to 341.4 ps (limit 350 ps) and to
-clk_cfg's registers from 293.0 to 313.9 ps (limit 420 ps). From clk_sr it
-reached 355.0 ps, over the 350 ps limit, because clk_sr still drove its
-switch synchronizer flops straight from the pin. That pin now has a buffer
-as clk_pll's has (commit e5f396f).
+The flow's own report on run r10 gives clk_core's skew as 57.7 ps at SS and
+51.4 ps at FF in both modes (limit 80 ps). At SS the insertion to clk_core's
+sinks ranges from 284.3 to 342.0 ps from clk_pll and from 281.9 to 339.6 ps
+from clk_sr (limit 350 ps). To clk_cfg's registers it reaches 315.6 ps from
+clk_pll and 313.2 ps from clk_sr (limit 420 ps).
 
 Mode switch
 ===========
@@ -446,10 +444,10 @@ Test mode
   underflows, because the block cannot compute samples fast enough at
   100 MHz.
 
-The chains of run r08 hold 7,915 flops. The scan shift check passed a
-pattern through each of them on the run's placed database.
+The chains of run r10 hold 7,915 flops. The scan shift check passed a
+pattern through each of them on the run's final database.
 
-.. list-table:: Scan chains, run r08
+.. list-table:: Scan chains, run r10
    :header-rows: 1
 
    * - Chain
@@ -487,7 +485,7 @@ pins with ideal supplies there, at TT (0.7 V), with the power of the
 testbench's sustained FULL workload and 5 mW for each of the 13 SRAM
 macros.
 
-.. list-table:: Static IR drop, run r08
+.. list-table:: Static IR drop, run r10
    :header-rows: 1
 
    * - Rail
@@ -506,7 +504,7 @@ macros.
      - 3%
      - the same macro, at (61.68, 173.18)
 
-The block draws 119.2 mW at TT in that workload (run r08), 101.6 mW of it
+The block draws 119.3 mW at TT in that workload (run r10), 101.6 mW of it
 in the SRAM macros. The macros' power comes from their typical-only views,
 so the power and the drop are estimates.
 
@@ -515,7 +513,8 @@ Hand-off views
 
 ``make views`` writes every view into ``build/views`` from the final
 database of the ECO stage. The text views of run r08 (LEF, pin order and
-Liberty) are also kept in the repository under ``views/``.
+Liberty) are also kept in the repository under ``views/``. Run r10 wrote
+the same LEF and pin order, and Liberty figures that differ slightly.
 
 .. list-table::
    :header-rows: 1

@@ -539,7 +539,7 @@ At P = 4 a symbol is mapped, transformed and unloaded one after the other:
 Four symbols are the three candidates and the first live symbol, which must
 fit in one 35.677 us symbol. The four-symbol figures are the testbench's
 sustained workload, read from WORK_CYCLES, as sign-off measured them in run
-r08. They use 53% and 49% of the limit. Three 2,048-point candidates
+r10. They use 53% and 49% of the limit. Three 2,048-point candidates
 computed on clk_sr after a mode change take about 14,140 cycles, 28.8 us,
 inside one symbol.
 
@@ -953,12 +953,12 @@ Insertion delay budget
      - 330 (limit 350)
      - 395 (limit 420)
 
-The built tree of run r08 came close to this estimate at SS. The insertion
-from clk_pll reached 341.4 ps at the farthest clk_core sink and 313.9 ps at
-clk_cfg's registers, with a skew of 57.2 ps. From clk_sr it reached 355.0 ps
-and 327.5 ps, because clk_sr drove its switch synchronizer flops from the
-pin and reached the switch with a slow edge. clk_sr now gets a pin buffer
-as clk_pll does.
+The built tree of run r10 stays within both limits at SS. The insertion to
+the farthest clk_core sink is 342.0 ps from clk_pll and 339.6 ps from
+clk_sr, and to clk_cfg's registers 315.6 and 313.2 ps, with a skew of 57.7
+ps. clk_sr's switch synchronizer flops have a pin buffer, as clk_pll's
+have. Driven straight from the pin, they slowed clk_sr's edge at the switch
+and took the insertion from clk_sr to 355.0 ps in run r08.
 
 Power, Vt and scan
 ==================
