@@ -103,3 +103,25 @@ Runs
      - 53,557
      - 7,619 cells
      - r08_nofsm_eco.rst
+   * - r09
+     - ccf9d76, moved to 18c1634 before its ECO
+     - stopped in the ECO stage (63 router violations)
+     - final +0.0295 (flow, base)
+     - 0
+     - flow +0.0153 SS, +0.0019 FF (base)
+     - 0
+     - 63 after the ECO
+     - 53,164 (base)
+     - 7,580 cells
+     - r09_release_attempt.rst
+   * - r10
+     - 26208cf (clean clone of e5f396f, ECO rerun), views of 0def729
+     - GDS, ECO, views, own checks, whole signoff run: OPEN, 27 pass, clock slew at TT open
+     - signoff +0.0639
+     - 0
+     - signoff +0.0126
+     - 0
+     - 0
+     - 53,545
+     - 7,618 cells
+     - r10_release.rst
