@@ -26,6 +26,71 @@ proc nrutx_mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# LONG LEAVES
+# The tree builder clusters up to 40 sinks within 60 um, and the estimate runs every clock wire on
+# M5, while a leaf is routed on M2 and M3. In r10 the one leaf whose registers missed the clock
+# slew limit (clknet_leaf_3_clk_cfg, 73.5 ps against 60 at TT once routed) spread its 40 sinks
+# over 21 x 57 um, 78.9 um of half perimeter; the next, at 55.3 ps, over 53.5 um; every leaf
+# under 50 um stayed at 52.3 ps or less. Each leaf over 50 um is cut in two along its longer
+# side, the far half on a new leaf buffer driven like the first, and each buffer goes to the
+# middle of its half, where the detailed placement below legalizes it.
+set leaf_limit 50.0
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set leaf_splits 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 8} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$width + $height <= $leaf_limit} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set near [lrange $sinks 0 [expr {$half - 1}]]
+  set far [lrange $sinks $half end]
+
+  set leaf [$driver getInst]
+  set buffer [odb::dbInst_create $block $leaf_master nrutx_clock_leaf_$leaf_splits]
+  set output [odb::dbNet_create $block nrutx_clock_leaf_${leaf_splits}_output]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach {inst group} [list $leaf $near $buffer $far] {
+    set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]] / [llength $group])}]
+    set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]] / [llength $group])}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $cx $cy
+  }
+  puts [format "nrutx cts: %s spread over %.1f x %.1f um, %d sinks moved to nrutx_clock_leaf_%d" \
+    [$net getName] $width $height [llength $far] $leaf_splits]
+  incr leaf_splits
+}
+puts "nrutx cts: $leaf_splits long leaves split"
+
 # ARRIVALS ON THE BARE TREE
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
