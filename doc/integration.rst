@@ -561,15 +561,23 @@ the same LEF and pin order, and Liberty figures that differ slightly.
      - a timing model for FULL, ECO and SHIFT at the slow and the fast
        corner, each written in a session that holds its own corner alone
        (with both loaded, the fast view takes the slow clock-to-output).
-       They hold the tree delay of each clock pin, the DFE outputs against
-       clk_dfe (clk_scan in SHIFT), and the checks of rst_n, dfe_rst_n and
-       mode_eco. They rest on the typical-only SRAM views, so their figures
-       are estimates
+       They hold the tree delay of each clock pin; setup, hold and
+       clock-to-output arcs of every port timed on clk_core or clk_cfg,
+       related to the mode's clock port (clk_pll in FULL, clk_sr in ECO,
+       clk_scan in SHIFT); the DFE outputs against clk_dfe (clk_scan in
+       SHIFT); and the checks of rst_n, dfe_rst_n and mode_eco. clk_core
+       and clk_cfg are made inside the block, so the model is written with
+       their registers on the port clock through the switch, the test
+       bypass and the clk_cfg gate: an arc of an AXI4-Lite or grant port
+       counts from the port clock's rising edge, and that clk_cfg takes
+       only every second edge stays a clock of the top's constraints. They
+       rest on the typical-only SRAM views, so their figures are estimates
      - the port drive, which the model would otherwise count into every
-       arc, and every arc of a port on clk_core or clk_cfg (LBT, PUSCH,
-       AXI4-Lite, grant status, cfg_phase and scan). Those clocks are made
-       inside the block, so the models carry no timing for them, and the
-       top must time these ports against the budgets above
+       arc; the pins that the mode holds constant (test_mode, scan_en, and
+       the clock ports that the mode doesn't use); and the AXI4-Lite bits
+       that no register reads or drives: s_axi_araddr[1:0] and
+       s_axi_awaddr[1:0] (word addresses), s_axi_bresp[0] and
+       s_axi_rresp[1:0] (constant)
    * - Pin order
      - nrutx_pin_order.txt, nrutx_notch_pins.txt
      - every signal pin by edge with its centre and layer, and the ``lbt_``

@@ -20,6 +20,17 @@ rename set_driving_cell {}
 rename nrutx_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
+# GENERATED CLOCKS
+# write_timing_model relates each arc to a clock port and leaves out every port whose registers
+# run on a clock generated at an internal pin. With clk_core named at the test bypass and clk_cfg
+# at its gate, the views of r10 had arcs on 43 of 266 pins, the DFE ports and the clock and mode
+# pins only. Both are deleted once the constraints are read, so that their registers run on the
+# port clock through the switch, the bypass and the gate (clk_pll in FULL, clk_sr in ECO, clk_scan
+# in SHIFT), and every port timed on them gets its setup, hold and clock-to-output arcs. An arc
+# holds no period: clk_cfg, which rises on every second edge of the port clock, stays a clock of
+# the top's constraints. On r10's database this left the 49 earlier arcs as they were.
+delete_generated_clock [get_clocks {clk_core clk_cfg}]
+
 # The model carries the clock latency of the tree, not a source latency.
 set_clock_latency -source 0 [all_clocks]
 set name nrutx_[string tolower $mode]_$corner
