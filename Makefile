@@ -9,12 +9,12 @@ include flow/Makefile.inc
 
 PLACED_ODB   := $(NRUTX_RESULT_DIR)/3_place.odb
 
-.PHONY: test unit rtl-checks ci-bench ci-flow early model cases signoff own-checks own-tests \
+.PHONY: test unit rtl-checks ci-bench ci-flow early model cases signoff own-checks own-tests check-views test-check-views \
   check-latency check-reset check-modeswitch check-scan report-physical report-physical-final report-paths
 
 # CI
 # The flow comes first because it is the longest chain, and under make -j the other checks run beside it.
-test: ci-flow ci-bench rtl-checks unit model
+test: ci-flow ci-bench rtl-checks unit model check-views test-check-views
 
 unit:
 	set -e; for script in tests/unit/*/run.sh; do sh $$script; done
@@ -29,6 +29,14 @@ ci-flow: place
 
 early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
+
+# HAND-OFF VIEWS
+# Every signal pin of the committed Liberty views has a timing arc, or a reason in the script.
+check-views:
+	scripts/check_views_arcs views
+
+test-check-views:
+	tests/own/test_views_arcs.sh views
 
 # REFERENCE MODEL
 model:
@@ -87,6 +95,7 @@ own-tests:
 	tests/own/test_modeswitch.sh $(FINAL_ODB)
 	tests/own/test_scan_shift.sh
 	tests/own/test_report_physical.sh $(PLACED_ODB)
+	tests/own/test_views_arcs.sh views
 
 # SIGN-OFF
 # The whole flow to GDS and the views, the project's own checks, then every check of signoff.

@@ -9,7 +9,9 @@ the *nrutx specification*.
 Ports
 =====
 
-Every output is driven straight from a register. Inputs are timed against
+Every output is driven straight from a register but pusch_ready, which is
+its register ANDed with the inverted clk_core reset, so that it falls as soon
+as rst_n is asserted (see the reset section below). Inputs are timed against
 the clock named in the table and are driven by a BUFx4_ASAP7_75t_L;
 outputs load 10 fF. Budgets are for FULL and keep the same fraction of the
 period in ECO and SHIFT.
