@@ -972,7 +972,7 @@ Power, Vt and scan
 - Clock gates are ICG cells in a wrapper, with the test enable on scan_en.
   DFFHQx4 is not used, because it has no scan twin.
 - Scan: eight chains of SDFH flops (QN only, so chains invert), swapped and
-  stitched by our own script by location, with lockup latches where a chain
+  stitched by the project's own script by location, with lockup latches where a chain
   changes clock branch. The switch synchronizers and the first stage of
   every synchronizer are left off the chains.
 

@@ -1,7 +1,7 @@
 Own checks on the routed database
 =================================
 
-We ran the mode switch, reset and scan checks on the databases of run r07,
+The mode switch, reset and scan checks ran on the databases of run r07,
 under build/flow/results/asap7/nrutx/: first the clock tree database (4_cts.odb, parasitics
 estimated from placement), then the routed one (6_final.odb, 6_final.v and
 6_final.spef), which is what make signoff gives them. The scripts are those

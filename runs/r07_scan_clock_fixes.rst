@@ -33,7 +33,7 @@ Causes and fixes
   of 11 BUFx2 (LVT) ahead of the DFE test mux's clk_scan input brings the
   DFE registers' mean to within 0.6 ps of the core registers' at the slow
   corner (``nrutx cts:`` lines). FULL and ECO take the mux's other input.
-  We chose this over a hold repair in each mode, because the imbalance is
+  This was chosen over a hold repair in each mode, because the imbalance is
   one fixed offset between two trees, which a repair would only have
   patched path by path.
 

@@ -20,7 +20,7 @@ for this error, but the second route kept 63 violations (25 shorts, 27
 end-of-line keep-outs, 6 spacing, 4 end-of-line spacing, 1 cut spacing)
 through all 20 iterations.
 
-We stopped the run there, because a GDS with router violations cannot
+The run was stopped there, because a GDS with router violations cannot
 pass, and because the clk_sr fix of commit e5f396f was already running as
 r10. The ECO stage now routes the nets that the router's report names
 again, twice at most, when it ends with violations (commit 5a86c37).

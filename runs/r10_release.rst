@@ -7,8 +7,8 @@ finished base database ran once, in 31 minutes. Its first ECO stage used
 the clock leaf split of commit 5a86c37; the router stopped with DRT-1231 at
 ``u_txctl.grant_symbols[0][3]/SE`` and, after the restart and two rounds of
 routing the violating nets again, kept 68 violations across the die (the
-same failure as r09). We stopped it, set the split aside (commit 26208cf),
-moved the clone forward, and ran the same ``make signoff`` again. Every
+same failure as r09). The run was stopped, the split set aside (commit
+26208cf), the clone moved forward, and the same ``make signoff`` run again. Every
 stage before the ECO found its inputs unchanged by content and was kept, so
 the result is what the command gives from a clean checkout of commit
 26208cf. The clone moved forward once more before the signoff run started,

@@ -89,7 +89,7 @@ def main(folder, corrupt=False):
         else:
             bins = edge_bins_2048 if size == 2048 else edge_bins_1024
             re, im = sparse(rng, size, bins, 32767)
-        # expected words from the reference model, checked against our own reading of the arithmetic
+        # expected words from the reference model, checked against a separate reading of the arithmetic
         table_pairs = [(int(cos[i]), int(sin[i])) for i in range(1, 257)]
         bins = list(zip(re.tolist(), im.tolist()))
         samples = model.unload(model.ifft(bins, size, shifts, table_pairs), unload_shift)
