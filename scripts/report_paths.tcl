@@ -51,6 +51,15 @@ set sdc constraints/nrutx_[string tolower $mode].sdc
 read_sdc $root/$sdc
 set_propagated_clock [all_clocks]
 
+# In SHIFT scan_en holds the clk_cfg gate's test enable at 1, and OpenSTA then passes no rising
+# edge through the gate: clk_cfg started at the gate without the tree ahead of it, which read
+# -80.9 ps of hold out of the clk_cfg registers in r10. The gate is open in SHIFT for either value,
+# since its enable register holds 1 in test mode, and its clock arc is the same, so the test enable
+# is set to 0 at the gate's pin alone; scan_en stays at 1 everywhere else.
+if {$mode eq "SHIFT"} {
+  set_case_analysis 0 [get_pins u_clocks.u_cfg_gate.u_cell/SE]
+}
+
 # OUTPUT
 # The record names the database from the flow's work folder, as it sits under build/.
 set report ""
@@ -154,11 +163,6 @@ foreach line $summary {
   emit $line
 }
 
-# OpenSTA disables the clk_cfg gate's clock arc while scan_en holds its test enable at 1, so
-# clk_cfg starts at the gate without the tree ahead of it. signoff's slack times that gate.
-if {$mode eq "SHIFT"} {
-  emit "note: clk_cfg paths in SHIFT start at the clk_cfg gate without the tree delay ahead of it (OpenSTA, gate's SE held at 1); signoff's slack check is the judge there"
-}
 file mkdir [file dirname $record]
 set channel [open $record w]
 puts -nonewline $channel $report

@@ -31,6 +31,17 @@ set_propagated_clock [all_clocks]
 # the top's constraints. On r10's database this left the 49 earlier arcs as they were.
 delete_generated_clock [get_clocks {clk_core clk_cfg}]
 
+# In SHIFT scan_en holds the clk_cfg gate's test enable at 1, and OpenSTA then passes no rising
+# edge through the gate, so the clk_cfg registers would be left unclocked and their ports without
+# arcs (r11's first SHIFT views: 149 of 266 pins). The gate is open in SHIFT either way, since its
+# enable register holds 1 in test mode, and its clock arc is the same for both values of the test
+# enable. The model is written with the test enable at 0 at the gate's pin alone; scan_en stays at
+# 1 everywhere else. Of the other SHIFT arcs only clk_scan's shortest tree path changes, which now
+# counts the clk_cfg registers.
+if {$mode eq "SHIFT"} {
+  set_case_analysis 0 [get_pins u_clocks.u_cfg_gate.u_cell/SE]
+}
+
 # The model carries the clock latency of the tree, not a source latency.
 set_clock_latency -source 0 [all_clocks]
 set name nrutx_[string tolower $mode]_$corner
