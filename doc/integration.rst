@@ -37,7 +37,7 @@ The L runs through (0, 0), (244.600, 0), (244.600, 117.408), (158.990,
 117.408), (158.990, 195.680) and (0, 195.680). The notch's inner corner is
 at (158.990, 117.408). The synthesized cells and macros fill the L to
 54.0%. After the clock tree, hold repair and the ECO stage, the final
-database of run r10 fills it to 55.2% (7,618 um2 of cells, 15,098 um2 of
+database of run r11 fills it to 55.2% (7,616 um2 of cells, 15,098 um2 of
 macros).
 
 The notch holds nothing of the block: no rows, no cells, no power grid and
@@ -202,9 +202,9 @@ Port budgets count from the mean clock arrival at the block's registers.
 A neighbour on the same clock should therefore clock its port registers at
 about the arrival below, or the budgets shift by the difference. The table
 gives the mean arrival from the pin at the registers of each clock, as
-sign-off measured it on run r10 with extracted parasitics.
+sign-off measured it on run r11 with extracted parasitics.
 
-.. list-table:: Mean clock arrival at the registers, run r10 (ps)
+.. list-table:: Mean clock arrival at the registers, run r11 (ps)
    :header-rows: 1
 
    * - Clock
@@ -216,73 +216,74 @@ sign-off measured it on run r10 with extracted parasitics.
    * - clk_core
      - FULL
      - clk_pll
-     - 297.8
-     - 231.1
-     - 194.5
+     - 297.7
+     - 231.0
+     - 194.4
    * - clk_core
      - ECO
      - clk_sr
-     - 295.7
-     - 229.4
-     - 193.0
+     - 295.8
+     - 229.3
+     - 192.9
    * - clk_core
      - SHIFT
      - clk_scan
      - 298.4
      - 231.6
-     - 194.9
+     - 194.8
    * - clk_cfg
      - FULL
      - clk_pll
-     - 295.6
-     - 224.2
-     - 184.5
+     - 292.7
+     - 222.0
+     - 182.8
    * - clk_cfg
      - ECO
      - clk_sr
-     - 293.6
-     - 222.5
-     - 183.0
+     - 290.7
+     - 220.4
+     - 181.4
    * - clk_cfg
      - SHIFT
      - clk_scan
-     - 296.2
-     - 224.8
-     - 184.9
+     - 293.3
+     - 222.6
+     - 183.2
    * - clk_dfe
      - FULL and ECO
      - clk_dfe
-     - 88.7
-     - 68.1
-     - 56.8
+     - 88.8
+     - 68.2
+     - 56.9
    * - clk_scan (DFE side)
      - SHIFT
      - clk_scan
-     - 330.1
-     - 242.7
-     - 191.8
+     - 332.5
+     - 244.3
+     - 192.9
    * - clk_pll
      - every mode
      - clk_pll
-     - 65.6
-     - 50.7
-     - 42.0
+     - 64.1
+     - 49.3
+     - 40.6
    * - clk_sr
      - every mode
      - clk_sr
-     - 58.2
-     - 42.5
+     - 58.3
+     - 42.6
      - 33.4
 
 clk_pll and clk_sr clock only the clock switch's own flops, and no port is
 timed against them. Every port register sits within 26 ps of its clock's
-mean arrival in run r10 (clk_core at SS, the widest).
+mean arrival in run r11 (clk_core at SS, the widest).
 
-The flow's own report on run r10 gives clk_core's skew as 57.7 ps at SS and
-51.4 ps at FF in both modes (limit 80 ps). At SS the insertion to clk_core's
-sinks ranges from 284.3 to 342.0 ps from clk_pll and from 281.9 to 339.6 ps
-from clk_sr (limit 350 ps). To clk_cfg's registers it reaches 315.6 ps from
-clk_pll and 313.2 ps from clk_sr (limit 420 ps).
+The flow's own report on run r11 gives clk_core's skew as 58.4 ps at SS and
+52.6 ps at FF in both modes (limit 80 ps). At SS the insertion to clk_core's
+sinks ranges from 284.3 to 342.7 ps from clk_pll and from 282.1 to 340.4 ps
+from clk_sr (limit 350 ps). To clk_cfg's registers it reaches 305.7 ps from
+clk_pll and 303.4 ps from clk_sr (limit 420 ps). The clock slew at the
+register pins is 53.6 ps at TT at worst (limit 60 ps).
 
 Mode switch
 ===========
@@ -444,10 +445,10 @@ Test mode
   underflows, because the block cannot compute samples fast enough at
   100 MHz.
 
-The chains of run r10 hold 7,915 flops. The scan shift check passed a
+The chains of run r11 hold 7,915 flops. The scan shift check passed a
 pattern through each of them on the run's final database.
 
-.. list-table:: Scan chains, run r10
+.. list-table:: Scan chains, run r11
    :header-rows: 1
 
    * - Chain
@@ -485,7 +486,7 @@ pins with ideal supplies there, at TT (0.7 V), with the power of the
 testbench's sustained FULL workload and 5 mW for each of the 13 SRAM
 macros.
 
-.. list-table:: Static IR drop, run r10
+.. list-table:: Static IR drop, run r11
    :header-rows: 1
 
    * - Rail
@@ -504,7 +505,7 @@ macros.
      - 3%
      - the same macro, at (61.68, 173.18)
 
-The block draws 119.3 mW at TT in that workload (run r10), 101.6 mW of it
+The block draws 119.3 mW at TT in that workload (run r11), 101.6 mW of it
 in the SRAM macros. The macros' power comes from their typical-only views,
 so the power and the drop are estimates.
 
@@ -512,9 +513,11 @@ Hand-off views
 ==============
 
 ``make views`` writes every view into ``build/views`` from the final
-database of the ECO stage. The text views of run r08 (LEF, pin order and
-Liberty) are also kept in the repository under ``views/``. Run r10 wrote
-the same LEF and pin order, and Liberty figures that differ slightly.
+database of the ECO stage. The text views of run r11 (LEF, pin order and
+Liberty) are also kept in the repository under ``views/``, and
+``make check-views`` checks that every signal pin of each Liberty view has
+a timing arc, or a reason in ``scripts/check_views_arcs`` why it has none.
+The LEF and the pin order are the same as in runs r08 and r10.
 
 .. list-table::
    :header-rows: 1

@@ -539,7 +539,7 @@ At P = 4 a symbol is mapped, transformed and unloaded one after the other:
 Four symbols are the three candidates and the first live symbol, which must
 fit in one 35.677 us symbol. The four-symbol figures are the testbench's
 sustained workload, read from WORK_CYCLES, as sign-off measured them in run
-r10. They use 53% and 49% of the limit. Three 2,048-point candidates
+r11. They use 53% and 49% of the limit. Three 2,048-point candidates
 computed on clk_sr after a mode change take about 14,140 cycles, 28.8 us,
 inside one symbol.
 
@@ -953,10 +953,12 @@ Insertion delay budget
      - 330 (limit 350)
      - 395 (limit 420)
 
-The built tree of run r10 stays within both limits at SS. The insertion to
-the farthest clk_core sink is 342.0 ps from clk_pll and 339.6 ps from
-clk_sr, and to clk_cfg's registers 315.6 and 313.2 ps, with a skew of 57.7
-ps. clk_sr's switch synchronizer flops have a pin buffer, as clk_pll's
+The built tree of run r11 stays within both limits at SS. The insertion to
+the farthest clk_core sink is 342.7 ps from clk_pll and 340.4 ps from
+clk_sr, and to clk_cfg's registers 305.7 and 303.4 ps, with a skew of 58.4
+ps. Every clock leaf whose sinks spread over more than 50 um of half
+perimeter is cut in two at the tree stage, which keeps the clock slew at
+the registers under 60 ps at TT (53.6 ps at worst). clk_sr's switch synchronizer flops have a pin buffer, as clk_pll's
 have. Driven straight from the pin, they slowed clk_sr's edge at the switch
 and took the insertion from clk_sr to 355.0 ps in run r08.
 

@@ -125,3 +125,14 @@ Runs
      - 53,545
      - 7,618 cells
      - r10_release.rst
+   * - r11
+     - 4567c81 (copy of r10's clone, stages before the tree kept), views and path report of c2bc336, checkout of 125200d
+     - clock tree, GDS, ECO, views, own checks, whole signoff run: SIGNOFF PASS, 28 pass
+     - signoff +0.0672
+     - 0
+     - signoff +0.0137
+     - 0
+     - 0
+     - 53,518
+     - 7,616 cells
+     - r11_signed_off.rst

@@ -1,16 +1,16 @@
 name,figure,value
 nrutx,bench_eco_symbol_cycles,8551
 nrutx,bench_symbol_cycles,18852
-nrutx,cell_area_um2,7617.73
+nrutx,cell_area_um2,7615.89
 nrutx,core_area_um2,46861.9
 nrutx,die_area_um2,47863.3
 nrutx,excepted_endpoints,370
 nrutx,exceptions,48
-nrutx,hold_slack_ns,0.012593
+nrutx,hold_slack_ns,0.013744
 nrutx,max_delays_ns,1
 nrutx,period_ns,1
-nrutx,power_mw,119.252
-nrutx,setup_slack_ns,0.063896
+nrutx,power_mw,119.303
+nrutx,setup_slack_ns,0.067225
 nrutx,synth_cells,48063
 nrutx,timed_endpoints,52343
-nrutx,wire_length_um,296688
+nrutx,wire_length_um,297426
