@@ -123,6 +123,13 @@ by content; the views were written again. Their text copies were committed
 (afe3c11) and the clone moved forward to them, and to 125200d, which takes
 the clocks row off signoff/pending, before the signoff run began.
 
+``scripts/check_views_arcs`` was seen to fail on a bad input: on r10's
+committed views it reported 210 pins a view without an arc (44 of 266 pins
+had one, and 12 are listed with a reason), and
+``tests/own/test_views_arcs.sh`` breaks copies of the views three ways (a
+pin's arcs taken out, an arc on a listed pin, a view missing) and sees each
+fail.
+
 Results
 -------
 
