@@ -136,3 +136,14 @@ Runs
      - 53,518
      - 7,616 cells
      - r11_signed_off.rst
+   * - r12
+     - abf0c46, clean clone, empty build
+     - whole flow, ECO, views, own checks, whole signoff run: SIGNOFF PASS, 28 pass; the same figures as r11
+     - signoff +0.0672
+     - 0
+     - signoff +0.0137
+     - 0
+     - 0
+     - 53,518
+     - 7,616 cells
+     - r12_clean_checkout.rst
