@@ -104,7 +104,7 @@ the ECO stage with 0 violations. The ECO stage buffered test_mode, added 49
 delay buffers ahead of synchronizer first stages for SHIFT hold, and
 rerouted without DRT-1231. On the base database with the flow's parasitics
 the worst register clock pin at TT read 53.6 ps (``u_ifft.u_transpose_out.
-position1_1[30]``, leaf 101); leaf 3's registers no longer lead the list.
+position1_1[30]``, leaf 101); leaf 3's registers are no longer at the top of the list.
 
 Hand-off views, and the restart
 -------------------------------
