@@ -6,6 +6,7 @@ SIGNOFF_OUT  := build/signoff
 PYTHON       ?= python3
 
 include flow/Makefile.inc
+include eco/push_refusal/push_refusal.mk
 
 PLACED_ODB   := $(NRUTX_RESULT_DIR)/3_place.odb
 
