@@ -4,7 +4,9 @@ nrutx interface
 
 This document gives everything that is seen at the ports and registers of
 nrutx, fully enough to verify the block from. The function behind it is in
-the *nrutx specification*.
+the *nrutx specification*. It describes release 1.2, which is release 1.1
+with the push refusal ECO. The rows that the ECO changed are listed under
+the register table and under the table of where requests meet.
 
 Ports
 =====
@@ -133,7 +135,8 @@ period in ECO and SHIFT.
      - in
      - 4
      - byte strobes; a write with any strobe clear is answered SLVERR and
-       changes nothing
+       changes nothing, except that one to GRANT_PUSH sets
+       FLAGS.PUSH_REFUSED
    * - s_axi_bvalid, s_axi_bready
      - out, in
      - 1, 1
@@ -301,21 +304,23 @@ pushed grant.
      - FLAGS
      - W1C
      - 0 ABORT_MODE, 1 ABORT_CORE_RESET, 2 ABORT_DFE_RESET, 3 UNDERFLOW
-       (the DFE strobe found the FIFO empty inside a transmission)
+       (the DFE strobe found the FIFO empty inside a transmission), 4
+       PUSH_REFUSED (a GRANT_PUSH was refused)
      - 0
    * - 0x010
      - GRANT_CFG
      - RW
      - 0 SIZE (0 = 2,048, 1 = 1,024), 8:4 INTERLACES, 15:12 SYMBOLS
        (transmission length 1 to 14; 0 is taken as 1 and 15 as 14), 20:16
-       SLOT (slot number 0 to 19; 20 to 31 are reserved)
+       SLOT (slot number 0 to 19; 20 to 31 are reserved, and a push is
+       refused while SLOT holds one of them)
      - 0
    * - 0x014
      - CAND_SYM
      - RW
      - 3:0 candidate 0 start symbol, 7:4 candidate 1, 11:8 candidate 2
-       (0 to 13; 14 and 15 are reserved, and software must not push a
-       grant with them)
+       (0 to 13; 14 and 15 are reserved, and a push is refused while any
+       of the three holds one of them)
      - 0
    * - 0x018
      - DMRS_CFG
@@ -340,8 +345,10 @@ pushed grant.
    * - 0x028
      - GRANT_PUSH
      - WO
-     - any write pushes the set-up; SLVERR and no push while two grants are
-       held (STATUS.GRANT_COUNT = 2)
+     - a write pushes the set-up. The push is refused while two grants are
+       held (STATUS.GRANT_COUNT = 2), while GRANT_CFG or CAND_SYM holds a
+       reserved value, and when a strobe is clear. A refused push is
+       answered SLVERR, pushes nothing and sets FLAGS.PUSH_REFUSED
      - none
    * - 0x030
      - DECISIONS
@@ -374,6 +381,19 @@ pushed grant.
 The counters in DECISIONS, OUTCOMES, WORK_CYCLES and SYMBOL_COUNT live on
 the clk_core side and are reset by rst_n. They wrap. FLAGS, CTRL and the
 set-up registers are reset by s_axi_aresetn.
+
+The reserved values are judged on GRANT_CFG and CAND_SYM as they stand when
+the push is taken, so a set-up write whose response has come back always
+counts. PUSH_REFUSED is set on the clk_cfg edge that takes the refused
+push, which is the edge on which bvalid rises with SLVERR.
+
+Release 1.2 changed four rows of the register table:
+
+- FLAGS gained bit 4, PUSH_REFUSED. In release 1.1 bit 4 read 0.
+- GRANT_CFG and CAND_SYM: a push with a reserved SLOT or start symbol is
+  refused. Release 1.1 pushed such a set-up, with an undefined outcome.
+- GRANT_PUSH: the reserved set-up joins the two grants held and the clear
+  strobe as a cause of refusal, and every refusal sets PUSH_REFUSED.
 
 AXI4-Lite transfers
 -------------------
@@ -472,7 +492,15 @@ Where requests meet
        transform, or without CTRL.IFFT_HOLD)
      - SLVERR, and no twiddle macro is written
    * - GRANT_PUSH with two grants held
-     - SLVERR, and nothing is pushed
+     - SLVERR, nothing is pushed and FLAGS.PUSH_REFUSED is set
+   * - GRANT_PUSH while CAND_SYM or GRANT_CFG.SLOT holds a reserved value
+     - SLVERR, nothing is pushed and FLAGS.PUSH_REFUSED is set, with or
+       without two grants held
+   * - GRANT_PUSH with a strobe clear
+     - SLVERR, nothing is pushed and FLAGS.PUSH_REFUSED is set
+   * - a legal GRANT_PUSH after a refused one
+     - accepted as usual; FLAGS.PUSH_REFUSED keeps its value until it is
+       cleared
    * - a decision for a candidate whose slot is not ready yet
      - the candidate and every lower-numbered one are ruled out; the grant
        is returned if candidate 2 is ruled out
@@ -521,3 +549,8 @@ Where requests meet
      - an access offered in the first cycle after the pin is released is
        held by its valid and taken as soon as the logic behind the port
        leaves reset (see Resets); nothing is lost or taken twice
+
+Release 1.2 changed the first GRANT_PUSH row above, which in release 1.1
+set no flag, and added the three GRANT_PUSH rows below it. The
+s_axi_aresetn row is unchanged, and it now also clears PUSH_REFUSED
+because FLAGS is one of the registers it resets.

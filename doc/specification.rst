@@ -13,7 +13,9 @@ cells.
 
 What is seen at the ports and registers is specified in the interface
 document (*nrutx interface*). This document gives the function, the
-arithmetic, the structure and the physical plan.
+arithmetic, the structure and the physical plan of release 1.2. Release 1.2
+is release 1.1 with the push refusal ECO, which changes the register side
+alone (see Grant push and its refusal).
 
 Modes and numerology
 ====================
@@ -465,6 +467,36 @@ side, so the queue never fills, even when events wait through that reset.
 rst_n empties the queue with the grants. A transmission has ended when the
 DFE port has presented its last sample. An aborted transmission gives
 ABORTED instead of ENDED.
+
+Grant push and its refusal
+--------------------------
+
+An accepted GRANT_PUSH toggles push_toggle, and txctl copies the set-up
+registers on the change. The register side refuses a push in three cases:
+
+- two grants are held (grants_full from txctl);
+- GRANT_CFG or CAND_SYM holds a reserved value (*nrutx interface*,
+  Registers);
+- the write has a strobe clear.
+
+A refused push is answered SLVERR and does not toggle push_toggle, so
+nothing reaches the clk_core side. Every refusal sets FLAGS.PUSH_REFUSED.
+We judge the reserved values on the registers themselves and not on the
+copy in txctl, because the copy is only made once the push is accepted.
+
+Release 1.1 refused the first and third cases only, and FLAGS had no bit
+for a refusal. Release 1.2 adds the reserved decode and FLAGS bit 4 in
+``regs``, made as the ECO ``push_refusal`` on release 1.1's routed
+database. No row of the internal boundary tables changes. The bench checks
+the change in four runs:
+
+- ``axi``: each reserved field alone, the clear strobe, the W1C clear and a
+  legal push right after a refused one;
+- ``backtoback``: the refusal with two grants held;
+- ``reset_axi``: a refusal in mid-traffic cleared by s_axi_aresetn, and a
+  refused push queued behind an access in the first cycle after that reset;
+- ``lbt``: a push with candidate 0 at symbol 13, the highest legal value, is
+  accepted.
 
 FIFO and DFE port
 -----------------
