@@ -15,7 +15,7 @@ PLACED_ODB   := $(NRUTX_RESULT_DIR)/3_place.odb
 
 # CI
 # The flow comes first because it is the longest chain, and under make -j the other checks run beside it.
-test: ci-flow ci-bench rtl-checks unit model check-views test-check-views
+test: ci-flow ci-bench ci-push-refusal-bench rtl-checks unit model check-views test-check-views
 
 unit:
 	set -e; for script in tests/unit/*/run.sh; do sh $$script; done
@@ -47,14 +47,20 @@ cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
 # OWN CHECKS
-# Sign-off runs them on the routed database, which make views has written by then.
-FINAL_ODB     := $(NRUTX_ECO_DIR)/6_final.odb
-FINAL_NETLIST := $(NRUTX_ECO_DIR)/6_final.v
-FINAL_SPEF    := $(NRUTX_ECO_DIR)/6_final.spef
+# Sign-off runs them on the routed database, which make views has written by then. FINAL_DIR and
+# OWN_DIR choose the database and the report folders, for release 1.1 or the push refusal ECO.
+FINAL_DIR     ?= $(NRUTX_ECO_DIR)
+OWN_DIR       ?= build/own
+FINAL_ODB     := $(FINAL_DIR)/6_final.odb
+FINAL_NETLIST := $(FINAL_DIR)/6_final.v
+FINAL_SPEF    := $(FINAL_DIR)/6_final.spef
 
-.PHONY: check-reset-netlist check-modeswitch-netlist check-scan-placed
+.PHONY: check-reset-netlist check-modeswitch-netlist check-scan-placed final-checks
 
-own-checks: check-latency check-reset check-reset-netlist check-modeswitch check-modeswitch-netlist check-scan report-physical
+own-checks: check-latency check-reset check-modeswitch report-physical final-checks
+
+# The checks of a routed database
+final-checks: check-reset-netlist check-modeswitch-netlist check-scan report-physical-final
 
 check-latency:
 	scripts/check_decision_latency
@@ -63,17 +69,17 @@ check-reset:
 	scripts/check_reset_xstate
 
 check-reset-netlist:
-	scripts/check_reset_xstate --netlist $(FINAL_NETLIST) --build build/own/reset_xstate_netlist
+	scripts/check_reset_xstate --netlist $(FINAL_NETLIST) --build $(OWN_DIR)/reset_xstate_netlist
 
 check-modeswitch:
 	scripts/check_modeswitch
 
 check-modeswitch-netlist:
 	scripts/check_modeswitch --odb $(FINAL_ODB) --spef $(FINAL_SPEF) --netlist $(FINAL_NETLIST) \
-	  --build build/own/modeswitch_netlist
+	  --build $(OWN_DIR)/modeswitch_netlist
 
 check-scan:
-	scripts/check_scan_shift --odb $(FINAL_ODB)
+	scripts/check_scan_shift --odb $(FINAL_ODB) --build $(OWN_DIR)/scan_shift
 
 check-scan-placed:
 	scripts/check_scan_shift --odb $(PLACED_ODB) --build build/own/scan_shift_placed
@@ -82,13 +88,14 @@ report-physical:
 	NRUTX_DB=$(PLACED_ODB) openroad -no_init -no_splash -exit scripts/report_physical.tcl
 
 report-physical-final:
-	NRUTX_DB=$(FINAL_ODB) NRUTX_REQUIRE_TREE=1 openroad -no_init -no_splash -exit scripts/report_physical.tcl
+	set -o pipefail; mkdir -p $(OWN_DIR); NRUTX_DB=$(FINAL_ODB) NRUTX_REQUIRE_TREE=1 \
+	  openroad -no_init -no_splash -exit scripts/report_physical.tcl | tee $(OWN_DIR)/report_physical.txt
 
 # Worst paths by group in each mode at SS, for the run records, in build/report_paths/.
-NRUTX_DB ?= $(NRUTX_ECO_DIR)/6_final.odb
+NRUTX_DB ?= $(FINAL_ODB)
 
 report-paths:
-	NRUTX_DB=$(NRUTX_DB) openroad -no_init -no_splash -exit scripts/report_paths.tcl
+	NRUTX_DB=$(NRUTX_DB) $(if $(NRUTX_PATHS),NRUTX_PATHS=$(NRUTX_PATHS)) openroad -no_init -no_splash -exit scripts/report_paths.tcl
 
 own-tests:
 	tests/own/test_decision_latency.sh
@@ -99,8 +106,17 @@ own-tests:
 	tests/own/test_views_arcs.sh views
 
 # SIGN-OFF
-# The whole flow to GDS and the views, the project's own checks, then every check of signoff.
-# SIGNOFF_ARGS=--record adds the run's row to runs/signoff.csv.
-signoff: views
-	$(MAKE) -k own-checks report-physical-final report-paths; status=$$?; \
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS); exit $$(( status || $$? ))
+# The whole flow to GDS, the push refusal ECO and both releases' views, the project's own checks
+# on both routed databases, then every check of signoff for each configuration.
+# SIGNOFF_ARGS=--record adds each run's row to runs/signoff.csv.
+PUSH_REFUSAL_OWN := build/own/push_refusal
+
+signoff: views push-refusal-views
+	status=0; \
+	$(MAKE) -k own-checks report-paths || status=1; \
+	$(MAKE) -k final-checks FINAL_DIR=$(PUSH_REFUSAL_RESULTS) OWN_DIR=$(PUSH_REFUSAL_OWN) || status=1; \
+	$(MAKE) report-paths NRUTX_DB=$(PUSH_REFUSAL_RESULTS)/6_final.odb \
+	  NRUTX_PATHS=$(ROOT)/build/report_paths/push_refusal || status=1; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(PUSH_REFUSAL_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status

@@ -25,7 +25,8 @@ def prefixed(paths, prefix):
 
 # DESIGN FILE
 # Sign-off reads every path from the project's root, so the copy's own files are named
-# under its folder. The specification stays the checkout's, which describes both releases.
+# under its folder, and each bench run reads the copy's cases. The specification stays the
+# checkout's, which describes both releases.
 def rewrite_design(path, prefix):
     design = json.load(open(path))
     design["files"] = prefixed(design["files"], prefix)
@@ -34,6 +35,7 @@ def rewrite_design(path, prefix):
     bench["files"] = prefixed(bench["files"], prefix)
     bench["inc"] = prefixed(bench.get("inc") or [], prefix)
     bench["data"] = prefixed(bench.get("data") or [], prefix)
+    bench["plusargs"] = ["%s +cases=%stests/cases/" % (run, prefix) for run in bench["plusargs"]]
     design["model"] = prefix + design["model"]
     with open(path, "w") as stream:
         json.dump(design, stream, indent=2)

@@ -1,4 +1,4 @@
-# Usage: [NRUTX_DB=FILE] openroad -no_init -exit scripts/report_paths.tcl
+# Usage: [NRUTX_DB=FILE] [NRUTX_PATHS=FOLDER] openroad -no_init -exit scripts/report_paths.tcl
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform /opt/orfs/flow/platforms/asap7
 set database $root/build/flow/results/asap7/nrutx/eco/6_final.odb
@@ -23,7 +23,11 @@ if {![info exists ::env(NRUTX_MODE)]} {
   exit 0
 }
 set mode $::env(NRUTX_MODE)
-set record $root/build/report_paths/[string tolower $mode].txt
+set folder $root/build/report_paths
+if {[info exists ::env(NRUTX_PATHS)]} {
+  set folder [file normalize $::env(NRUTX_PATHS)]
+}
+set record $folder/[string tolower $mode].txt
 file delete $record
 
 # SLOW CORNER
