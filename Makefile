@@ -95,7 +95,8 @@ report-physical-final:
 NRUTX_DB ?= $(FINAL_ODB)
 
 report-paths:
-	NRUTX_DB=$(NRUTX_DB) $(if $(NRUTX_PATHS),NRUTX_PATHS=$(NRUTX_PATHS)) openroad -no_init -no_splash -exit scripts/report_paths.tcl
+	NRUTX_DB=$(NRUTX_DB) $(if $(NRUTX_PATHS),NRUTX_PATHS=$(NRUTX_PATHS)) \
+	  $(if $(NRUTX_PATH_CELLS),NRUTX_PATH_CELLS="$(NRUTX_PATH_CELLS)") openroad -no_init -no_splash -exit scripts/report_paths.tcl
 
 own-tests:
 	tests/own/test_decision_latency.sh
@@ -116,7 +117,8 @@ signoff: views push-refusal-views
 	$(MAKE) -k own-checks report-paths || status=1; \
 	$(MAKE) -k final-checks FINAL_DIR=$(PUSH_REFUSAL_RESULTS) OWN_DIR=$(PUSH_REFUSAL_OWN) || status=1; \
 	$(MAKE) report-paths NRUTX_DB=$(PUSH_REFUSAL_RESULTS)/6_final.odb \
-	  NRUTX_PATHS=$(ROOT)/build/report_paths/push_refusal || status=1; \
+	  NRUTX_PATHS=$(ROOT)/build/report_paths/push_refusal NRUTX_PATH_CELLS='push_refusal_* u_regs.flags*4*' \
+	  || status=1; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(PUSH_REFUSAL_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -1,4 +1,4 @@
-# Usage: [NRUTX_DB=FILE] [NRUTX_PATHS=FOLDER] openroad -no_init -exit scripts/report_paths.tcl
+# Usage: [NRUTX_DB=FILE] [NRUTX_PATHS=FOLDER] [NRUTX_PATH_CELLS=PATTERN] openroad -no_init -exit scripts/report_paths.tcl
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform /opt/orfs/flow/platforms/asap7
 set database $root/build/flow/results/asap7/nrutx/eco/6_final.odb
@@ -153,6 +153,20 @@ foreach source [dict get {FULL clk_sr ECO clk_pll SHIFT {clk_pll clk_sr}} $mode]
 }
 foreach {from to} $crossings {
   worst "$from to $to" max -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# ECO LOGIC
+# NRUTX_PATH_CELLS names the cells of a functional ECO, whose worst paths through them are reported.
+if {[info exists ::env(NRUTX_PATH_CELLS)]} {
+  set eco_cells [get_cells -quiet $::env(NRUTX_PATH_CELLS)]
+  if {[llength $eco_cells] == 0} {
+    puts "report_paths: FAIL: no cell matches $::env(NRUTX_PATH_CELLS)"
+    exit 1
+  }
+  set eco_pins [get_pins -of_objects $eco_cells -filter "direction == output"]
+  foreach delay {max min} {
+    worst "through $::env(NRUTX_PATH_CELLS)" $delay -through $eco_pins
+  }
 }
 
 # SCAN SHIFT AND EVERYTHING ELSE

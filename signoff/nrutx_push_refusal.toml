@@ -11,10 +11,38 @@ gds = "build/flow/results/asap7/nrutx/push_refusal/6_final.gds"
 
 # FROZEN
 # The start is release 1.1's final database, which make rebuilds from the frozen RTL and flow.
+# Excepted are the new PUSH_REFUSED flop, a new sink on the clk_cfg leaf clknet_leaf_0_clk_cfg,
+# and the 22 gates and hold buffers of the old next-state logic of b_resp[1], push_toggle_reg and
+# r_data[4] that the ECO removes once they drive nothing (eco/push_refusal/push_refusal.tcl).
 [frozen]
 start = "build/flow/results/asap7/nrutx/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.2 changes only the push refusal logic in the register block, by an ECO on release 1.1's routed database"
+except = ["u_regs.flags[4]$_SDFF_PP0_",
+          "_55354_", "_55355_", "_55356_", "_55357_", "_55358_", "_55359_", "_55360_", "_55361_",
+          "_55362_", "_55363_", "_82837_", "_82885_", "_82886_", "_82887_",
+          "hold12690", "hold12691", "hold7102", "hold7103", "hold7104", "hold7105", "hold7106", "hold7420"]
+reason = "release 1.2 adds the PUSH_REFUSED register on a clk_cfg leaf and replaces the next-state logic of three registers of the register block, whose old gates and hold buffers are removed once unloaded"
+
+# ECO SIZE
+# Derived in the run record from the patch: 65 cone cells and one flop from the new netlist, at
+# most six hold buffers for each of the four changed registers; the replaced cones held 54 cells in
+# release 1.1's netlist; unchanged cells are locked; 163 nets carry a new or changed pin, and the
+# router may move half as many neighbours again.
+[[goal]]
+figure = "cells_added"
+max = 90
+
+[[goal]]
+figure = "cells_removed"
+max = 54
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 245
 
 # HAND-OFF VIEWS
 [[rebuilt]]

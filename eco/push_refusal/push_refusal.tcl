@@ -460,19 +460,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# NAMES
-# Yosys names function results after the source file's full path. Those names are cut to the
-# path inside the checkout, so that every checkout writes the same netlist.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[regsub {\$func\$\\/.*?\\/rtl\\/} $name {$func$rtl\\/} short] && $short ne $name} {
-    $net rename $short
-    incr renamed
-  }
-}
-puts "push_refusal: $renamed nets renamed without the checkout path"
-
 # RESULTS
 set channel [open $::env(RESULTS_DIR)/nrutx_scan_chains.txt w]
 puts $channel [join $chain_lines \n]
