@@ -512,12 +512,21 @@ so the power and the drop are estimates.
 Hand-off views
 ==============
 
-``make views`` writes every view into ``build/views`` from the final
-database of the ECO stage. The text views of run r11 (LEF, pin order and
-Liberty) are also kept in the repository under ``views/``, and
-``make check-views`` checks that every signal pin of each Liberty view has
-a timing arc, or a reason in ``scripts/check_views_arcs`` why it has none.
-The LEF and the pin order are the same as in runs r08 and r10.
+The views are release 1.2's. ``make push-refusal-views`` writes every view
+into ``build/views`` from the final database of the push refusal ECO, and
+``make views`` writes release 1.1's into ``build/views_1.1``. The text views
+of run r13 (LEF, pin order and Liberty) are also kept in the repository
+under ``views/``, and ``make check-views`` checks that every signal pin of
+each Liberty view has a timing arc, or a reason in
+``scripts/check_views_arcs`` why it has none. The LEF and the pin order are
+the same as in release 1.1 (runs r08 to r11). In the Liberty views the ECO
+moved the arcs of the AXI handshake, address and response pins that its
+logic loads or drives by up to 8.3 ps at SS (s_axi_arvalid's setup) and
+4.1 ps at FF (s_axi_arready's clock-to-output), and every other arc by under
+2 ps (run r13 against run r11). The netlist
+view keeps only the path inside the checkout in the names that Yosys takes
+from an RTL function's source file, so every checkout writes the same
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -534,8 +543,8 @@ The LEF and the pin order are the same as in runs r08 and r10.
        them
    * - Routed netlist
      - nrutx.v
-     - Verilog of the final database, with the scan chains stitched and the
-       tree, hold and port buffers in place
+     - Verilog of the final database, with the scan chains stitched, the
+       tree, hold and port buffers in place, and the push refusal logic
      - physical-only cells (taps, fill) and the supply connections
    * - LEF
      - nrutx.lef

@@ -988,7 +988,9 @@ Insertion delay budget
 The built tree of run r11 stays within both limits at SS. The insertion to
 the farthest clk_core sink is 342.7 ps from clk_pll and 340.4 ps from
 clk_sr, and to clk_cfg's registers 305.7 and 303.4 ps, with a skew of 58.4
-ps. Every clock leaf whose sinks spread over more than 50 um of half
+ps. Release 1.2's PUSH_REFUSED flop joins an existing clk_cfg leaf, which
+takes clk_cfg's insertion to 307.1 and 304.9 ps (run r13); the other
+figures are unchanged. Every clock leaf whose sinks spread over more than 50 um of half
 perimeter is cut in two at the tree stage, which keeps the clock slew at
 the registers under 60 ps at TT (53.6 ps at worst). clk_sr's switch synchronizer flops have a pin buffer, as clk_pll's
 have. Driven straight from the pin, they slowed clk_sr's edge at the switch

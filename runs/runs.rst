@@ -147,3 +147,14 @@ Runs
      - 53,518
      - 7,616 cells
      - r12_clean_checkout.rst
+   * - r13
+     - da7466f (release 1.1's stages), then c9c71f3, clean clone, empty build
+     - whole flow, closure ECO, push refusal ECO (release 1.2), both releases' views, own checks on both databases, signoff on both configurations: SIGNOFF PASS, 28 and 29 pass
+     - signoff +0.0672 (1.1), +0.0698 (1.2)
+     - 0
+     - signoff +0.0137 (both)
+     - 0
+     - 0
+     - 53,518 (1.1), 53,578 (1.2)
+     - 7,616 cells (1.1), 7,621 cells (1.2)
+     - r13_push_refusal.rst
