@@ -41,7 +41,8 @@ signoff/nrutx.toml still signs off the rebuilt release 1.1.
 
 1. The copy is synthesized with the base settings (flow variant
    push_refusal, ``VERILOG_FILES`` of the copy). Yosys and its ABC step map
-   the whole design again: 47,735 cells against release 1.1's 48,076, so the
+   the whole design again: 47,722 cells against release 1.1's 48,063
+   (signoff's synth_cells), so the
    new netlist cannot replace the old one, and only cones are taken from it.
 2. eco/fanin_cones.py walks back from the D pins of the changed registers
    (eco/push_refusal/registers.txt: b_resp[1], push_toggle_reg, r_data[4]
@@ -70,7 +71,7 @@ signoff/nrutx.toml still signs off the rebuilt release 1.1.
    shift check passes every chain on the ECO database.
 5. The nets with a new or moved pin (163) lose their wires and are routed
    by the incremental global route and the detailed router, which ended at
-   0 violations after four iterations (476, 55, 46, 0) in 6.4 minutes; 0
+   0 violations after four iterations (476, 55, 46, 0) in 5.4 minutes; 0
    antenna violations. Fill, the final report and the GDS follow as in the
    closure ECO stage.
 
@@ -175,9 +176,10 @@ Release 1.1 and release 1.2
      - 48,063
      - 47,722
 
-The setup figure at FULL SS rose by 2.6 ps on the core reset's fanout,
-which the ECO left in place: the removed gates took load off that fanout,
-and the new cones hang on a buffered copy of it near the register block.
+The setup figure at FULL SS rose by 2.6 ps on the same path, the core
+reset's fanout. The ECO changed that fanout's loads (gates removed, the new
+cones on a buffered copy of it near the register block); the two paths were
+not compared stage by stage.
 
 The new logic's worst paths at SS, from the path report of the ECO database
 (runs/r13/paths_summary_push_refusal.txt)::
