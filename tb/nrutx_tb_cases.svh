@@ -100,7 +100,7 @@
     for (int k = 0; k < MAX_SAMPLES; k++)
       dfe_mem[k] = {1'b1, 38'h0};
 
-    path = "tests/cases/twiddle.hex";
+    path = {cases_root, "twiddle.hex"};
     $readmemh(path, twiddle_mem);
     path = {case_dir, "/grants.hex"};
     $readmemh(path, grant_mem);

@@ -29,12 +29,12 @@
 
   // FLAGS
   task automatic check_flag_cleared_by_w1c(input int flag);
-    reg_expect(FLAGS_ADDR, {28'h0, flags_expected}, 32'hF, $sformatf("FLAGS bit %0d once its event has happened", flag));
-    reg_write(FLAGS_ADDR, {28'h0, ~flags_expected});
-    reg_expect(FLAGS_ADDR, {28'h0, flags_expected}, 32'hF, "FLAGS after writing ones to clear bits");
+    reg_expect(FLAGS_ADDR, {27'h0, flags_expected}, 32'h1F, $sformatf("FLAGS bit %0d once its event has happened", flag));
+    reg_write(FLAGS_ADDR, {27'h0, ~flags_expected});
+    reg_expect(FLAGS_ADDR, {27'h0, flags_expected}, 32'h1F, "FLAGS after writing ones to clear bits");
     reg_write(FLAGS_ADDR, 32'(1 << flag));
     flags_expected[flag] = 1'b0;
-    reg_expect(FLAGS_ADDR, {28'h0, flags_expected}, 32'hF, $sformatf("FLAGS after clearing bit %0d", flag));
+    reg_expect(FLAGS_ADDR, {27'h0, flags_expected}, 32'h1F, $sformatf("FLAGS after clearing bit %0d", flag));
   endtask
 
   task automatic check_setup_registers(input int g, input logic [31:0] amp, input string what);
@@ -70,6 +70,37 @@
     if (r_done != reads_before + 1 || w_done != writes_before + 1)
       bench_error($sformatf("%s: %0d reads and %0d writes completed, expected one each",
                             what, r_done - reads_before, w_done - writes_before));
+  endtask
+
+  // The FLAGS read and the DMRS_AMP write are offered in the first cycle
+  // after the release. A push with a strobe clear queues behind the write,
+  // so the read shows what the reset left and the push then sets
+  // PUSH_REFUSED again.
+  task automatic access_after_axi_reset(input logic [31:0] amp);
+    int flags_ticket;
+    int amp_ticket;
+    int push_ticket;
+    int reads_before;
+    int writes_before;
+    reads_before = r_done;
+    writes_before = w_done;
+    flags_ticket = post_read(FLAGS_ADDR);
+    amp_ticket = post_write(DMRS_AMP_ADDR, amp, 4'hF);
+    push_ticket = post_write(GRANT_PUSH_ADDR, 32'h1, 4'b0111);
+    wait_read(flags_ticket);
+    wait_write(push_ticket);
+    check_response(amp_ticket, OKAY);
+    check_response(push_ticket, SLVERR);
+    if (r_edge[flags_ticket % QUEUE] > w_edge[push_ticket % QUEUE])
+      bench_error("access after s_axi_aresetn: the FLAGS read was taken after the push");
+    else if (r_data[flags_ticket % QUEUE] != 32'h0)
+      bench_error($sformatf("access after s_axi_aresetn: FLAGS reads 0x%08h, expected 0", r_data[flags_ticket % QUEUE]));
+    wait_core_edges(32);
+    if (r_done != reads_before + 1 || w_done != writes_before + 2)
+      bench_error($sformatf("access after s_axi_aresetn: %0d reads and %0d writes completed, expected one and two",
+                            r_done - reads_before, w_done - writes_before));
+    flags_expected[FLAG_PUSH_REFUSED] = 1'b1;
+    check_flag_cleared_by_w1c(FLAG_PUSH_REFUSED);
   endtask
 
   // RESETS IN MID-TRAFFIC
@@ -115,8 +146,19 @@
 
   task automatic axi_reset_in_traffic(input int g);
     logic [31:0] amp;
+    logic [31:0] status;
+
+    // a reserved slot sets PUSH_REFUSED for the reset to clear
+    reg_read(STATUS_ADDR, status);
+    reg_write(GRANT_CFG_ADDR, (g_cfg[g] & ~32'h001F_0000) | (32'd25 << 16));
+    reg_write(GRANT_PUSH_ADDR, 32'h1, SLVERR);
+    flags_expected[FLAG_PUSH_REFUSED] = 1'b1;
+    reg_expect(STATUS_ADDR, status, 32'h0000_0300, "STATUS.GRANT_COUNT after a push with slot 25 in mid-traffic");
+    reg_expect(FLAGS_ADDR, {27'h0, flags_expected}, 32'hFFFF_FFFF, "FLAGS after a push with slot 25 in mid-traffic");
+
     s_axi_aresetn = 1'b0;
     axi_reset_edge = cfg_edges;
+    flags_expected[FLAG_PUSH_REFUSED] = 1'b0;
     $display("%s: s_axi_aresetn asserted at %0.3f ns, %0d samples of grant %0d presented",
              test_name, $realtime, dfe_seen[g], g);
 
@@ -131,7 +173,7 @@
 
     amp = 32'h0000_1A5C;
     s_axi_aresetn = 1'b1;
-    access_after_reset(amp, "access after s_axi_aresetn");
+    access_after_axi_reset(amp);
     wait_grant_phase(g, G_DONE, "the ENDED event held through the register reset");
 
     reg_expect(CTRL_ADDR, 32'h0, 32'hFFFF_FFFF, "CTRL after s_axi_aresetn");
@@ -364,8 +406,11 @@
     reg_write(CTRL_ADDR, 32'h0000_0001, SLVERR, 4'b1110);
     reg_expect(DMRS_ID_ADDR, 32'h0000_6B1D, 32'hFFFF_FFFF, "DMRS_ID after writes with a strobe clear");
     reg_expect(CTRL_ADDR, 32'h0, 32'hFFFF_FFFF, "CTRL after a write with a strobe clear");
+    reg_expect(FLAGS_ADDR, 32'h0, 32'hFFFF_FFFF, "FLAGS after writes with a strobe clear");
     reg_write(GRANT_PUSH_ADDR, 32'h1, SLVERR, 4'b0111);
     reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0300, "STATUS.GRANT_COUNT after a push with a strobe clear");
+    flags_expected[FLAG_PUSH_REFUSED] = 1'b1;
+    reg_expect(FLAGS_ADDR, {27'h0, flags_expected}, 32'hFFFF_FFFF, "FLAGS after a push with a strobe clear");
 
     // unmapped addresses read zero and ignore writes
     reg_expect(12'h02C, 32'h0, 32'hFFFF_FFFF, "unmapped 0x02C");
@@ -380,7 +425,7 @@
     reg_write(12'hC04, 32'h7FFF_0000, OKAY);
     reg_write(12'hFFC, 32'hFFFF_FFFF, OKAY);
     reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0307, "STATUS after writes to unmapped addresses");
-    reg_expect(FLAGS_ADDR, 32'h0, 32'hFFFF_FFFF, "FLAGS after writes to unmapped addresses");
+    reg_expect(FLAGS_ADDR, {27'h0, flags_expected}, 32'hFFFF_FFFF, "FLAGS after writes to unmapped addresses");
     reg_expect(CTRL_ADDR, 32'h0, 32'hFFFF_FFFF, "CTRL after writes to unmapped addresses");
     reg_expect(DMRS_ID_ADDR, 32'h0000_6B1D, 32'hFFFF_FFFF, "DMRS_ID after writes to unmapped addresses");
 
@@ -388,6 +433,11 @@
     reg_expect(TWIDDLE_ADDR, 32'h0, 32'hFFFF_FFFF, "TWIDDLE word 0 reads zero");
     reg_expect(TWIDDLE_ADDR + 12'h3FC, 32'h0, 32'hFFFF_FFFF, "TWIDDLE word 255 reads zero");
     reg_write(TWIDDLE_ADDR + 12'h010, 32'h8000_8000, SLVERR);
+
+    // PUSH_REFUSED stays through a W1C write with a strobe clear
+    reg_write(FLAGS_ADDR, 32'h0000_001F, SLVERR, 4'b1110);
+    reg_expect(FLAGS_ADDR, {27'h0, flags_expected}, 32'hFFFF_FFFF, "FLAGS after a W1C write with a strobe clear");
+    check_flag_cleared_by_w1c(FLAG_PUSH_REFUSED);
 
     // W1C with no flag set
     reg_write(FLAGS_ADDR, 32'hFFFF_FFFF);
@@ -482,6 +532,59 @@
     reg_expect(STATUS_ADDR, 32'h0000_0200, 32'h0000_0300, "STATUS.GRANT_COUNT with two grants held");
     reg_write(GRANT_PUSH_ADDR, 32'h1, SLVERR);
     reg_expect(STATUS_ADDR, 32'h0000_0200, 32'h0000_0300, "STATUS.GRANT_COUNT after a refused push");
+    flags_expected[FLAG_PUSH_REFUSED] = 1'b1;
+    check_flag_cleared_by_w1c(FLAG_PUSH_REFUSED);
+  endtask
+
+  // RESERVED SET-UP
+  // Each reserved field alone, with the rest of grant g's set-up legal, is
+  // refused. The last refusal is left in FLAGS for the legal push that
+  // follows it.
+  task automatic reserved_pushes_refused(input int g);
+    logic [31:0] cfg [6];
+    logic [31:0] cand [6];
+    string       name [6];
+    logic [31:0] work_before;
+    int          beats_before;
+
+    for (int k = 0; k < 6; k++) begin
+      cfg[k] = g_cfg[g];
+      cand[k] = g_cand_sym[g];
+    end
+    cand[0] = (g_cand_sym[g] & ~32'h00F) | 32'h00E;
+    cand[1] = (g_cand_sym[g] & ~32'h0F0) | 32'h0E0;
+    cand[2] = (g_cand_sym[g] & ~32'hF00) | 32'hE00;
+    cand[3] = g_cand_sym[g] | 32'h0F0;
+    cfg[4] = (g_cfg[g] & ~32'h001F_0000) | (32'd20 << 16);
+    cfg[5] = (g_cfg[g] & ~32'h001F_0000) | (32'd31 << 16);
+    name[0] = "candidate 0 at symbol 14";
+    name[1] = "candidate 1 at symbol 14";
+    name[2] = "candidate 2 at symbol 14";
+    name[3] = "candidate 1 at symbol 15";
+    name[4] = "slot 20";
+    name[5] = "slot 31";
+
+    write_setup(g);
+    reg_read(WORK_CYCLES_ADDR, work_before);
+    beats_before = pusch_next;
+    for (int k = 0; k < 6; k++) begin
+      reg_write(GRANT_CFG_ADDR, cfg[k]);
+      reg_write(CAND_SYM_ADDR, cand[k]);
+      reg_write(GRANT_PUSH_ADDR, 32'h1, SLVERR);
+      flags_expected[FLAG_PUSH_REFUSED] = 1'b1;
+      reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0304, {"STATUS.GRANT_COUNT after a push with ", name[k]});
+      reg_expect(FLAGS_ADDR, {27'h0, flags_expected}, 32'hFFFF_FFFF, {"FLAGS after a push with ", name[k]});
+      if (k < 5)
+        check_flag_cleared_by_w1c(FLAG_PUSH_REFUSED);
+    end
+
+    // An accepted push would have started mapping and taking beats by now.
+    wait_core_edges(2048);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0304, "STATUS.GRANT_COUNT after the refused pushes");
+    reg_expect(WORK_CYCLES_ADDR, work_before, 32'hFFFF_FFFF, "WORK_CYCLES after the refused pushes");
+    if (pusch_next != beats_before)
+      bench_error($sformatf("%0d PUSCH beats taken after the refused pushes", pusch_next - beats_before));
+    $display("%s: six pushes with a reserved set-up refused", test_name);
   endtask
 
   // RUN DISPATCH
@@ -514,7 +617,15 @@
         realign_after_abort(g - 1);
       if (measure && g == 0)
         clear_work_cycles();
+      if (test_name == "axi" && g == 0)
+        reserved_pushes_refused(g);
       push_grant(g);
+
+      // the legal push right after a refused one leaves the flag set
+      if (test_name == "axi" && g == 0) begin
+        poll(STATUS_ADDR, 32'h0000_0300, 32'h0000_0100, 5000.0, "STATUS.GRANT_COUNT after the legal push");
+        check_flag_cleared_by_w1c(FLAG_PUSH_REFUSED);
+      end
 
       if (overlap && g > 0 && grant_phase[g - 1] < G_DONE) begin
         two_grants_refuse_push();

@@ -22,6 +22,7 @@
   localparam int FLAG_ABORT_CORE_RESET = 1;
   localparam int FLAG_ABORT_DFE_RESET = 2;
   localparam int FLAG_UNDERFLOW = 3;
+  localparam int FLAG_PUSH_REFUSED = 4;
 
   // SEQUENCE STATE
   string  waiting_for;
@@ -36,7 +37,7 @@
   int     ignored_expected;
   int     returns_expected;
   int     ends_expected;
-  logic [3:0] flags_expected;
+  logic [4:0] flags_expected;
 
   initial begin
     wait_deadline = 0.0;
@@ -225,7 +226,7 @@
     ignored_expected = 0;
     returns_expected = 0;
     ends_expected = 0;
-    flags_expected = 4'h0;
+    flags_expected = 5'h0;
     for (int g = 0; g < MAX_GRANTS; g++) begin
       grant_result[g] = -1;
       aborted[g] = 1'b0;
@@ -332,15 +333,19 @@
   endtask
 
   // GRANT FLOW
-  task automatic push_grant(input int g);
-    longint total;
-    lbt_mask_value = g_mask[g];
+  task automatic write_setup(input int g);
     reg_write(GRANT_CFG_ADDR, g_cfg[g]);
     reg_write(CAND_SYM_ADDR, g_cand_sym[g]);
     reg_write(DMRS_CFG_ADDR, g_dmrs_cfg[g]);
     reg_write(DMRS_ID_ADDR, g_dmrs_id[g]);
     reg_write(DMRS_AMP_ADDR, g_dmrs_amp[g]);
     reg_write(SCALE_ADDR, g_scale[g]);
+  endtask
+
+  task automatic push_grant(input int g);
+    longint total;
+    lbt_mask_value = g_mask[g];
+    write_setup(g);
     read_symbols(total);
     symbol_base[g] = total;
     reg_write(GRANT_PUSH_ADDR, 32'h1);
@@ -512,7 +517,7 @@
       bench_error($sformatf("%0d PUSCH beats were taken, pusch.hex has %0d", pusch_next, beat_total));
     check_decisions("DECISIONS at the end");
     reg_expect(OUTCOMES_ADDR, {16'(ends_expected), 16'(returns_expected)}, 32'hFFFF_FFFF, "OUTCOMES at the end");
-    reg_expect(FLAGS_ADDR, {28'h0, flags_expected}, 32'hF, "FLAGS at the end");
+    reg_expect(FLAGS_ADDR, {27'h0, flags_expected}, 32'h1F, "FLAGS at the end");
     reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0306, "STATUS at the end (TX_ACTIVE, GRANT_WAITING, GRANT_COUNT)");
     if (switches_done > 0)
       $display("%s: %0d clock switches, shortest clk_core low phase %0.3f ns", test_name, switches_done, min_low_phase);

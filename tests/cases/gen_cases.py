@@ -85,8 +85,9 @@ def run_modeswitch():
 
 def run_lbt():
     # an early decision names candidate 2 right after the push: the grant is returned while candidate 0
-    # is mapped, and candidates 1 and 2 are then mapped only to take their REs
-    early = full(interlaces=0b01101, symbols=2, slot=3, candidates=(5, 8, 11), dmrs_symbols=1 << 8, n_id=111,
+    # is mapped, and candidates 1 and 2 are then mapped only to take their REs. Candidate 0 starts at
+    # symbol 13, the last one that a push may name.
+    early = full(interlaces=0b01101, symbols=2, slot=3, candidates=(13, 8, 11), dmrs_symbols=1 << 8, n_id=111,
                  amp=12000)
     early_decisions = [Decision(2, 0b11, timer(FULL, 11, 0), early=True)]
 
