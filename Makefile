@@ -6,7 +6,6 @@ SIGNOFF_OUT  := build/signoff
 PYTHON       ?= python3
 
 include flow/Makefile.inc
-include eco/push_refusal/push_refusal.mk
 
 PLACED_ODB   := $(NRUTX_RESULT_DIR)/3_place.odb
 
@@ -15,7 +14,7 @@ PLACED_ODB   := $(NRUTX_RESULT_DIR)/3_place.odb
 
 # CI
 # The flow comes first because it is the longest chain, and under make -j the other checks run beside it.
-test: ci-flow ci-bench ci-push-refusal-bench rtl-checks unit model check-views test-check-views
+test: ci-flow ci-bench rtl-checks unit model check-views test-check-views
 
 unit:
 	set -e; for script in tests/unit/*/run.sh; do sh $$script; done
@@ -48,7 +47,7 @@ cases:
 
 # OWN CHECKS
 # Sign-off runs them on the routed database, which make views has written by then. FINAL_DIR and
-# OWN_DIR choose the database and the report folders, for release 1.1 or the push refusal ECO.
+# OWN_DIR choose the database and the report folders.
 FINAL_DIR     ?= $(NRUTX_ECO_DIR)
 OWN_DIR       ?= build/own
 FINAL_ODB     := $(FINAL_DIR)/6_final.odb
@@ -107,18 +106,10 @@ own-tests:
 	tests/own/test_views_arcs.sh views
 
 # SIGN-OFF
-# The whole flow to GDS, the push refusal ECO and both releases' views, the project's own checks
-# on both routed databases, then every check of signoff for each configuration.
-# SIGNOFF_ARGS=--record adds each run's row to runs/signoff.csv.
-PUSH_REFUSAL_OWN := build/own/push_refusal
-
-signoff: views push-refusal-views
+# The whole flow to GDS and the views, the project's own checks on the routed database, the worst
+# paths, then every check of signoff. SIGNOFF_ARGS=--record adds the run's rows to runs/signoff.csv.
+signoff: views
 	status=0; \
 	$(MAKE) -k own-checks report-paths || status=1; \
-	$(MAKE) -k final-checks FINAL_DIR=$(PUSH_REFUSAL_RESULTS) OWN_DIR=$(PUSH_REFUSAL_OWN) || status=1; \
-	$(MAKE) report-paths NRUTX_DB=$(PUSH_REFUSAL_RESULTS)/6_final.odb \
-	  NRUTX_PATHS=$(ROOT)/build/report_paths/push_refusal NRUTX_PATH_CELLS='push_refusal_* u_regs.flags*4*' \
-	  || status=1; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(PUSH_REFUSAL_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

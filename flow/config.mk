@@ -40,6 +40,8 @@ export ADDER_MAP_FILE  =
 # of the Gold generator, the clock switch and the FIFO writer (135 registers differed in r06).
 export SYNTH_ARGS      = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
+# Function names lose the checkout path as soon as the sources are read (flow/synth_names.tcl).
+export SYNTH_CANONICALIZE_TCL = $(NRUTX_FLOW)/synth_names.tcl
 
 # CORNERS
 # The fakeram views are typical only, so both corners read the same file.
@@ -83,7 +85,7 @@ export MAX_ROUTING_LAYER   = M7
 NRUTX_RESULTS      = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 NRUTX_LOGS         = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 NRUTX_CONSTRAINTS  = $(SDC_FILE) $(NRUTX_ROOT)/constraints/nrutx_common.tcl /opt/signoff/sdc.tcl
-$(NRUTX_RESULTS)/1_1_yosys_canonicalize.rtlil: $(NRUTX_FLOW)/config.mk $(NRUTX_CONSTRAINTS)
+$(NRUTX_RESULTS)/1_1_yosys_canonicalize.rtlil: $(NRUTX_FLOW)/config.mk $(NRUTX_FLOW)/synth_names.tcl $(NRUTX_CONSTRAINTS)
 $(NRUTX_RESULTS)/2_1_floorplan.odb: $(NRUTX_FLOW)/floorplan_size.tcl $(NRUTX_FLOW)/floorplan.tcl \
   $(NRUTX_FLOW)/geometry.tcl $(NRUTX_FLOW)/pins.tcl $(NRUTX_FLOW)/scan_swap.tcl $(NRUTX_FLOW)/config.mk \
   $(NRUTX_FLOW)/backend.mk

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
-# Yosys names function results after the source file's full path, so the netlist view keeps only
-# the path inside the checkout, and every checkout writes the same netlist.
+# Synthesis already cut the checkout path out of the function names (flow/synth_names.tcl), so
+# the netlist view is the final netlist as it stands.
 # Each Liberty view is written in a session that holds only its own corner, because with both
 # corners loaded the fast view takes the slow clock-to-output. ASAP7 has one set of extraction
 # rules, so the SPEF of each corner is the same extraction.
@@ -11,7 +11,7 @@ NRUTX_VIEW_MODES ?= FULL ECO SHIFT
 nrutx-views:
 	mkdir -p $(NRUTX_VIEWS) $(LOG_DIR)
 	cp $(RESULTS_DIR)/6_final.gds $(NRUTX_VIEWS)/nrutx.gds
-	sed 's#\$$func\$$/[^ ]*/rtl/#$$func$$rtl/#g' $(RESULTS_DIR)/6_final.v > $(NRUTX_VIEWS)/nrutx.v
+	cp $(RESULTS_DIR)/6_final.v $(NRUTX_VIEWS)/nrutx.v
 	for corner in $(CORNERS); do cp $(RESULTS_DIR)/6_final.spef $(NRUTX_VIEWS)/nrutx_$$corner.spef; done
 	cp $(NRUTX_ROOT)/constraints/nrutx_full.sdc $(NRUTX_ROOT)/constraints/nrutx_eco.sdc \
 	  $(NRUTX_ROOT)/constraints/nrutx_shift.sdc $(NRUTX_ROOT)/constraints/nrutx_common.tcl $(NRUTX_VIEWS)/
