@@ -18,9 +18,13 @@ export CTS_ARGS               = -clk_nets "clk_core clk_cfg clk_dfe_int" \
                                 -buf_list BUFx12_ASAP7_75t_SL -apply_ndr none
 
 # REPAIR
-# Margins in ps. The hold margin covers the gap between one session with both corners and
-# sign-off, which reads one corner at a time.
-export HOLD_SLACK_MARGIN  = 15
+# Margins in ps. The hold margin covers the gap between the flow's session, which holds both
+# corners and the flow's SDC, and sign-off, which reads one mode and one corner at a time. On
+# release 1.2's final database the flow's hold slack exceeded sign-off's by at most 2.69 ps at
+# any endpoint within 40 ps of failing, in every mode at both corners (scripts/hold_gap.py, with
+# the DFE side's registers and the synchronizer first stages apart, whose SHIFT hold the
+# flow's SDC does not time and the closure stage repairs under the SHIFT constraints).
+export HOLD_SLACK_MARGIN  = 3
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 
@@ -41,6 +45,7 @@ export POST_FINAL_REPORT_TCL = $(NRUTX_BACKEND)/final_post.tcl
 # STAGE INPUTS
 # The repair margins above are read from the floorplan on, so config.mk lists this file there too.
 $(NRUTX_RESULTS)/4_1_cts.odb: $(NRUTX_BACKEND)/cts_pre.tcl $(NRUTX_BACKEND)/cts_post.tcl \
+  $(NRUTX_BACKEND)/scan_order.tcl $(NRUTX_RESULTS)/nrutx_scan_chains.txt \
   $(NRUTX_BACKEND)/report.tcl $(NRUTX_FLOW)/backend.mk $(NRUTX_CONSTRAINTS)
 $(NRUTX_RESULTS)/5_1_grt.odb: $(NRUTX_BACKEND)/groute_post.tcl $(NRUTX_BACKEND)/report.tcl
 $(NRUTX_RESULTS)/5_2_route.odb: $(NRUTX_BACKEND)/droute_post.tcl

@@ -9,6 +9,7 @@ nrutx-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
 	set -o pipefail; NRUTX_ECO_SOURCE=$(NRUTX_ECO_SOURCE) NRUTX_ECO_DRC=$(NRUTX_ECO_DRC) \
 	  $(OPENROAD_CMD) -no_splash $(NRUTX_BACKEND)/eco.tcl 2>&1 | tee $(LOG_DIR)/6_0_eco.log
+	cp $(NRUTX_ECO_SOURCE)/nrutx_scan_chains_cts.txt $(RESULTS_DIR)/nrutx_scan_chains.txt
 
 # STAGE INPUTS
 # The base databases and the DRC report that the ECO reads are compared by flow/stages.py.

@@ -23,8 +23,9 @@ STAGES = [
     {"name": "finish", "goals": ["finish"]},
     {"name": "eco", "variant": "eco", "goals": ["nrutx-eco", "do-6_report", "do-gds"],
      "reads": [BASE + name for name in ("6_final.odb", "6_final.sdc", "6_final.spef")]
-     + ["reports/asap7/nrutx/base/5_route_drc.rpt"],
-     "outputs": [ECO + name for name in ("6_final.odb", "6_final.sdc", "6_final.spef", "6_final.v", "6_final.gds")]},
+     + [BASE + "nrutx_scan_chains_cts.txt", "reports/asap7/nrutx/base/5_route_drc.rpt"],
+     "outputs": [ECO + name for name in ("6_final.odb", "6_final.sdc", "6_final.spef", "6_final.v", "6_final.gds",
+                                         "nrutx_scan_chains.txt")]},
     {"name": "views", "variant": "eco", "goals": ["nrutx-views"],
      "reads": [ECO + name for name in ("6_final.odb", "6_final.spef", "6_final.gds", "6_final.v")]},
 ]

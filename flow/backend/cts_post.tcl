@@ -161,16 +161,17 @@ $buffer setPlacementStatus PLACED
 puts [format "nrutx cts: clk_cfg gate on %s (arrival %.1f ps), target %.1f ps" [$source getName] $arrival $target]
 
 # SRAM CLOCK PINS
-# Each SRAM gets a leaf buffer of its own beside its clock pin, driven like the leaf buffer
-# nearest the pin, so it is clocked with the registers around it. Joined to a leaf net
-# directly, its 25 fF and stub slowed that leaf's registers by 40 ps.
-set leaf_buffers {}
-foreach candidate $tree {
-  set inst [lindex $candidate 0]
-  if {[string match clkbuf_leaf* [$inst getName]]} {
-    lappend leaf_buffers $inst
-  }
-}
+# The fakeram views ask 50 ps of hold on every input, so each SRAM is clocked at the early edge of
+# the registers' arrivals instead of with its neighbours. Each gets a leaf buffer of its own beside
+# its clock pin, driven from the tree net that brings its clock nearest to the earliest clk_core
+# register plus 5 ps, so that skew and insertion stay as they were and the SRAM input paths gain
+# the gap to the leaves around them for hold, which they give up for setup. The eight tree nets
+# nearest the pin are tried in turn and measured. Joined to a leaf net directly, an SRAM's 25 fF
+# and stub slowed that leaf's registers by 40 ps.
+estimate_parasitics -placement
+set core_earliest [tcl::mathfunc::min {*}[lmap pin $core_pins {get_property $pin arrival_max_rise}]]
+set sram_target [expr {$core_earliest + 5.0}]
+puts [format "nrutx cts: earliest clk_core register at %.1f ps, SRAM clock target %.1f ps" $core_earliest $sram_target]
 set index 0
 foreach name $::nrutx_sram_clocks {
   set sram [$block findInst $name]
@@ -178,35 +179,50 @@ foreach name $::nrutx_sram_clocks {
   set pin_box [$pin getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest ""
-  set nearest_distance 1e30
-  foreach leaf $leaf_buffers {
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest_distance $distance
-      set nearest $leaf
-    }
-  }
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] nrutx_sram_clock_$index]
   set net [odb::dbNet_create $block nrutx_sram_clock_${index}_output]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
   # Outside the macro. R0 macros have their pins on the west edge, MY macros on the east edge.
   set box [$sram getBBox]
   if {[$sram getOrient] eq "MY"} {
-    set x [expr {[$box xMax] + 2 * $dbu}]
+    set bx [expr {[$box xMax] + 2 * $dbu}]
   } else {
-    set x [expr {[$box xMin] - 2 * $dbu - [[$buffer getMaster] getWidth]}]
+    set bx [expr {[$box xMin] - 2 * $dbu - [[$buffer getMaster] getWidth]}]
   }
-  $buffer setLocation $x $y
+  $buffer setLocation $bx $y
   $buffer setPlacementStatus PLACED
-  puts [format "nrutx cts: %s on its own leaf buffer beside %s, %.1f um away" $name [$nearest getName] \
-    [expr {$nearest_distance / double($dbu)}]]
+
+  set near {}
+  foreach candidate $tree {
+    set inst [lindex $candidate 0]
+    lassign [$inst getLocation] cx cy
+    lappend near [list [expr {abs($cx - $x) + abs($cy - $y)}] $inst]
+  }
+  set best ""
+  set best_error 1e30
+  foreach item [lrange [lsort -integer -index 0 $near] 0 7] {
+    lassign $item distance inst
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [[$inst findITerm Y] getNet]
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {abs($arrival - $sram_target) < $best_error} {
+      set best_error [expr {abs($arrival - $sram_target)}]
+      set best [list $inst $distance $arrival]
+    }
+  }
+  lassign $best source distance arrival
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+  puts [format "nrutx cts: %s on its own leaf buffer after %s, %.1f um away, clock at %.1f ps" $name \
+    [$source getName] [expr {$distance / double($dbu)}] $arrival]
   incr index
 }
 
@@ -291,10 +307,21 @@ set_false_path -hold -from [get_clocks clk_dfe] -to [get_clocks clk_cfg]
 set_false_path -from [get_ports scan_en] -to [get_clocks clk_dfe]
 
 estimate_parasitics -placement
+source $::env(NRUTX_FLOW)/backend/scan_order.tcl
+
+estimate_parasitics -placement
 nrutx_report cts_tree
 
 # REPAIR
-repair_timing_helper
+# Setup first with the flow's cell list. Hold then may also take the kit's delay cells (HB1 to HB4),
+# which give several times a BUFx2's delay for its area, so that one cell does what a string of
+# buffers did. They go back on the don't-use list at once, so that no later repair uses them as
+# drivers.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells HB*_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
