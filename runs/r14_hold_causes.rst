@@ -123,9 +123,9 @@ Strings of BUFx2 only have these lengths: 493 of two cells, 217 of three,
 19 of four, 28 of five, 11 of six, four of seven and one of eight. A BUFx2
 adds 13.2 ps at FF and an HB4xp67 adds 38.6 ps. Of 239 sampled BUFx2
 strings of two or more cells, 117 add no more than one HB4xp67 would.
-From the class areas, a BUFx2_ASAP7_75t_R takes 0.073 um2 and an
-HB4xp67_ASAP7_75t_R about 0.102 um2, so each such string of two or more
-would shrink.
+A BUFx2_ASAP7_75t_R takes 0.073 um2 and an HB4xp67_ASAP7_75t_R 0.102 um2,
+so each of those strings would also shrink, by at least 0.044 um2. The
+replacement itself was not tried.
 
 **clk_core registers into clk_cfg registers early at FF: refuted.** The 25
 sampled clk_core to clk_cfg paths have 1.7 ps of skew at the median and
