@@ -10,7 +10,8 @@ include flow/Makefile.inc
 PLACED_ODB   := $(NRUTX_RESULT_DIR)/3_place.odb
 
 .PHONY: test unit rtl-checks ci-bench ci-flow early model cases signoff own-checks own-tests check-views test-check-views \
-  check-latency check-reset check-modeswitch check-scan report-physical report-physical-final report-paths
+  check-latency check-reset check-modeswitch check-scan report-physical report-physical-final report-paths \
+  report-hold-cells
 
 # CI
 # The flow comes first because it is the longest chain, and under make -j the other checks run beside it.
@@ -59,7 +60,7 @@ FINAL_SPEF    := $(FINAL_DIR)/6_final.spef
 own-checks: check-latency check-reset check-modeswitch report-physical final-checks
 
 # The checks of a routed database
-final-checks: check-reset-netlist check-modeswitch-netlist check-scan report-physical-final
+final-checks: check-reset-netlist check-modeswitch-netlist check-scan report-physical-final report-hold-cells
 
 check-latency:
 	scripts/check_decision_latency
@@ -90,6 +91,16 @@ report-physical-final:
 	set -o pipefail; mkdir -p $(OWN_DIR); NRUTX_DB=$(FINAL_ODB) NRUTX_REQUIRE_TREE=1 \
 	  openroad -no_init -no_splash -exit scripts/report_physical.tcl | tee $(OWN_DIR)/report_physical.txt
 
+# Hold cells of the final database by class, against release 1.3's bounds: at most 3,000 in all,
+# and at most 1,000 in strings that end at a scan input.
+HOLD_CELLS_MAX      := 3000
+HOLD_CELLS_SCAN_MAX := 1000
+
+report-hold-cells:
+	set -o pipefail; mkdir -p $(OWN_DIR); NRUTX_DB=$(FINAL_ODB) NRUTX_HOLD_MAX=$(HOLD_CELLS_MAX) \
+	  NRUTX_HOLD_SCAN_MAX=$(HOLD_CELLS_SCAN_MAX) openroad -no_init -no_splash -exit scripts/report_hold_cells.tcl \
+	  | tee $(OWN_DIR)/hold_cells.txt
+
 # Worst paths by group in each mode at SS, for the run records, in build/report_paths/.
 NRUTX_DB ?= $(FINAL_ODB)
 
@@ -103,6 +114,7 @@ own-tests:
 	tests/own/test_modeswitch.sh $(FINAL_ODB)
 	tests/own/test_scan_shift.sh
 	tests/own/test_report_physical.sh $(PLACED_ODB)
+	tests/own/test_hold_cells.sh $(FINAL_ODB) $(PLACED_ODB)
 	tests/own/test_views_arcs.sh views
 
 # SIGN-OFF
