@@ -311,6 +311,32 @@ module regs_tb;
     end
   endtask
 
+  // GRANT PUSH CHECKS
+  task automatic push_accepted(input string what);
+    reg toggle;
+    begin
+      toggle = push_toggle;
+      write_ok(12'h028, 32'h0);
+      expect_equal(push_toggle, !toggle, $sformatf("push_toggle after %s", what));
+    end
+  endtask
+
+  // Expects every other FLAGS bit clear and leaves PUSH_REFUSED cleared.
+  task automatic push_refused(input [3:0] strobes, input string what);
+    reg        toggle;
+    reg [31:0] flags;
+    begin
+      toggle = push_toggle;
+      write_error(12'h028, 32'h0, strobes);
+      expect_equal(push_toggle, toggle, $sformatf("push_toggle after %s", what));
+      axi_read(12'h00C, flags);
+      expect_equal(flags, 32'h10, $sformatf("FLAGS after %s", what));
+      write_ok(12'h00C, 32'h10);
+      axi_read(12'h00C, flags);
+      expect_equal(flags, 32'h0, $sformatf("FLAGS cleared after %s", what));
+    end
+  endtask
+
   // GRANT EVENT SOURCE
   // Events wait in a queue on the clk_core side and are taken off when the
   // acknowledgement toggle changes, seen two registers late, the slowest
@@ -468,22 +494,63 @@ module regs_tb;
     end
     read_expect(12'h014, 32'h0000_0FFF);
     write_error(12'h050, 32'h0, 4'h7);
-    toggle_before = push_toggle;
-    write_error(12'h028, 32'h0, 4'hE);
-    expect_equal(push_toggle, toggle_before, "push with a strobe clear");
+    read_expect(12'h00C, 32'h0);
 
     // GRANT PUSH
-    toggle_before = push_toggle;
-    write_ok(12'h028, 32'h0);
-    expect_equal(push_toggle, !toggle_before, "push_toggle after GRANT_PUSH");
+    // CAND_SYM still holds 0xFFF from the mask check, and 15 is a reserved
+    // start symbol, so a legal set-up is written before the pushes.
+    write_ok(12'h014, 32'h0000_0D97);
+    push_refused(4'hE, "a push with a strobe clear");
+    push_accepted("GRANT_PUSH");
     @(negedge clk_core);
     grants_full = 1'b1;
+    push_refused(4'hF, "a push with two grants held");
+
+    // flag kept through a legal push
+    toggle_before = push_toggle;
     write_error(12'h028, 32'h0, 4'hF);
-    expect_equal(push_toggle, !toggle_before, "push_toggle after a refused push");
+    expect_equal(push_toggle, toggle_before, "push_toggle after a push with two grants held");
     @(negedge clk_core);
     grants_full = 1'b0;
-    write_ok(12'h028, 32'h0);
-    expect_equal(push_toggle, toggle_before, "push_toggle after the second push");
+    push_accepted("a legal push after a refused one");
+    read_expect(12'h00C, 32'h10);
+    write_ok(12'h00C, 32'hF);
+    read_expect(12'h00C, 32'h10);
+    write_ok(12'h00C, 32'h10);
+    read_expect(12'h00C, 32'h0);
+
+    // RESERVED SET-UPS
+    // Each field is set alone, pushed straight after its write response and
+    // put back to a legal value before the next case.
+    for (index = 0; index < 3; index = index + 1) begin
+      write_ok(12'h014, (32'h0000_0D97 & ~(32'hF << (4 * index))) | (32'hE << (4 * index)));
+      push_refused(4'hF, $sformatf("candidate %0d start symbol 14", index));
+      write_ok(12'h014, (32'h0000_0D97 & ~(32'hF << (4 * index))) | (32'hF << (4 * index)));
+      push_refused(4'hF, $sformatf("candidate %0d start symbol 15", index));
+      write_ok(12'h014, (32'h0000_0D97 & ~(32'hF << (4 * index))) | (32'hD << (4 * index)));
+      push_accepted($sformatf("candidate %0d start symbol 13", index));
+    end
+    write_ok(12'h014, 32'h0000_0D97);
+
+    write_ok(12'h010, 32'h0013_3051);
+    push_accepted("SLOT 19");
+    write_ok(12'h010, 32'h0014_3051);
+    push_refused(4'hF, "SLOT 20");
+    write_ok(12'h010, 32'h001F_3051);
+    push_refused(4'hF, "SLOT 31");
+    write_ok(12'h010, 32'h0000_3051);
+    push_accepted("SLOT 0 after SLOT 31");
+
+    // a reserved set-up with two grants held
+    write_ok(12'h014, 32'h0000_0D9E);
+    @(negedge clk_core);
+    grants_full = 1'b1;
+    push_refused(4'hF, "a reserved push with two grants held");
+    @(negedge clk_core);
+    grants_full = 1'b0;
+    push_refused(4'hF, "a reserved push after two grants held");
+    write_ok(12'h014, 32'h0000_0D97);
+    push_accepted("a legal push after reserved ones");
 
     // TWIDDLE WINDOW
     toggle_before = tw_toggle;
@@ -517,11 +584,12 @@ module regs_tb;
     abort_dfe_toggle = ~abort_dfe_toggle;
     repeat (3) @(negedge clk_core);
     underflow_toggle = ~underflow_toggle;
+    write_error(12'h028, 32'h0, 4'h7);
     repeat (4) @(posedge clk_cfg);
-    read_expect(12'h00C, 32'hD);
+    read_expect(12'h00C, 32'h1D);
     write_ok(12'h00C, 32'h0);
-    read_expect(12'h00C, 32'hD);
-    write_ok(12'h00C, 32'h5);
+    read_expect(12'h00C, 32'h1D);
+    write_ok(12'h00C, 32'h15);
     read_expect(12'h00C, 32'h8);
     write_ok(12'h00C, 32'hFFFF_FFFF);
     read_expect(12'h00C, 32'h0);
@@ -619,6 +687,8 @@ module regs_tb;
     expect_equal(presented[3], 4'b1110, "ABORTED 2");
 
     // events wait through s_axi_aresetn and come out in order
+    write_error(12'h028, 32'h0, 4'hD);
+    read_expect(12'h00C, 32'h10);
     first_event = presented_count;
     s_axi_aresetn = 1'b0;
     repeat (4) @(posedge clk_cfg);
@@ -635,6 +705,7 @@ module regs_tb;
     expect_equal(presented[first_event + 2], 4'b0000, "STARTED 0 after reset");
     read_expect(12'h014, 32'h0);
     read_expect(12'h010, 32'h0);
+    read_expect(12'h00C, 32'h0);
 
     // an event that meets the start of cfg_rst is shown once or kept
     push_event(2'd0, 2'd1);

@@ -13,7 +13,7 @@ vvp -n "$out/regs_tb.vvp" > "$out/icarus.log"
 cat "$out/icarus.log"
 { grep -qx PASS "$out/icarus.log" && ! grep -q "^FAIL" "$out/icarus.log"; } || status=1
 
-verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module regs_tb -Mdir "$out/verilator" $sources > "$out/verilator_build.log" 2>&1 || { cat "$out/verilator_build.log"; exit 1; }
+verilator --binary --timing -j 1 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module regs_tb -Mdir "$out/verilator" $sources > "$out/verilator_build.log" 2>&1 || { cat "$out/verilator_build.log"; exit 1; }
 "$out/verilator/Vregs_tb" > "$out/verilator.log"
 cat "$out/verilator.log"
 { grep -qx PASS "$out/verilator.log" && ! grep -q "^FAIL" "$out/verilator.log"; } || status=1
