@@ -44,12 +44,6 @@ to = ["u_clocks.core_rst_reg"]
 reason = "the started flags and the restarted enable change only before the first clk_core edge after rst_n, from the source that then drives clk_core, and stay put until the next rst_n"
 
 [[crossing]]
-scheme = "other"
-from = ["u_clocks.sr_enable"]
-to = ["u_clocks.select_eco"]
-reason = "select_eco takes sr_enable only while core_rst holds after rst_n: sr_enable rises on a falling edge of clk_sr, before the switch passes clk_sr's next rising edge, and neither enable changes again until core_rst has fallen and a mode switch starts"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_clocks.release_stage0", "u_clocks.release_pll", "u_clocks.restart_go", "u_clocks.u_core_rst_dfe_sync.stage0"]

@@ -208,9 +208,13 @@ if {"shift_hold" in $steps} {
   source $::env(NRUTX_ROOT)/constraints/nrutx_shift.sdc
   set_propagated_clock [all_clocks]
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  # The DFE side's registers take the FIFO words from clk_core registers, a crossing that the flow
+  # bounds without a hold relation, while SHIFT times it on clk_scan. In r15 one of them missed
+  # SHIFT hold at SS by 0.7 ps, so they are judged here too.
   set first_stages {}
   foreach inst [$block getInsts] {
-    if {[string match *stage0* [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    if {([string match *stage0* [$inst getName]] || [string match u_txfifo.u_dfeout.* [$inst getName]])
+        && [$inst findITerm D] ne "NULL"} {
       lappend first_stages $inst
     }
   }
@@ -246,7 +250,7 @@ if {"shift_hold" in $steps} {
       puts [format "nrutx eco: SHIFT hold at %s/D still %.1f ps" [$inst getName] $slack]
     }
   }
-  puts "nrutx eco: $added delay buffers ahead of synchronizer first stages for SHIFT hold"
+  puts "nrutx eco: $added delay buffers ahead of synchronizer first stages and DFE side registers for SHIFT hold"
 }
 
 detailed_placement
