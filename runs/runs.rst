@@ -158,3 +158,25 @@ Runs
      - 53,518 (1.1), 53,578 (1.2)
      - 7,616 cells (1.1), 7,621 cells (1.2)
      - r13_push_refusal.rst
+   * - r14
+     - 1390ef5 (scripts), release 1.2's database from r13
+     - no build: hold cells of release 1.2 by class and cause
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 53,578
+     - 6,771 hold cells, 502.8 um2
+     - r14_hold_causes.rst
+   * - r15
+     - c2cef2c (flow), 5302dce (checks)
+     - whole flow from synthesis, closure stage, views, own checks, whole signoff run: 3 checks fail (one SHIFT hold miss of 0.7 ps at SS, a crossing entry matching nothing, the Liberty views not yet committed)
+     - flow +0.0342
+     - 0
+     - signoff -0.0007 (SHIFT SS)
+     - 0
+     - 0
+     - 47,790
+     - 7,236 cells
+     - r15_hold_planned.rst
