@@ -426,7 +426,9 @@ Test mode
   scan_en as its test enable.
 - clk_scan runs at 100 MHz. The scan ports are timed against clk_core with
   40% of the period outside the block, as in the table of port budgets.
-- There are eight chains, scan_in[i] to scan_out[i], stitched by location.
+- There are eight chains, scan_in[i] to scan_out[i], stitched by location
+  after placement and walked again on the clock tree, leaf by leaf, so
+  that a step between leaves goes to an earlier clock.
   Every chain starts and ends on a clk_core register. Chain 2 passes through
   the clk_cfg registers and chain 5 through the DFE side, each with a
   lockup latch where it leaves clk_core and another where it returns.
@@ -512,21 +514,17 @@ so the power and the drop are estimates.
 Hand-off views
 ==============
 
-The views are release 1.2's. ``make push-refusal-views`` writes every view
-into ``build/views`` from the final database of the push refusal ECO, and
-``make views`` writes release 1.1's into ``build/views_1.1``. The text views
-of run r13 (LEF, pin order and Liberty) are also kept in the repository
-under ``views/``, and ``make check-views`` checks that every signal pin of
-each Liberty view has a timing arc, or a reason in
+The views are release 1.3's. ``make views`` writes every view into
+``build/views`` from the final database. The text views (LEF, pin order and
+Liberty) are also kept in the repository under ``views/``, and signoff's
+rebuilt check compares them with every rebuild. ``make check-views`` checks
+that every signal pin of each Liberty view has a timing arc, or a reason in
 ``scripts/check_views_arcs`` why it has none. The LEF and the pin order are
-the same as in release 1.1 (runs r08 to r11). In the Liberty views the ECO
-moved the arcs of the AXI handshake, address and response pins that its
-logic loads or drives by up to 8.3 ps at SS (s_axi_arvalid's setup) and
-4.1 ps at FF (s_axi_arready's clock-to-output), and every other arc by under
-2 ps (run r13 against run r11). The netlist
-view keeps only the path inside the checkout in the names that Yosys takes
-from an RTL function's source file, so every checkout writes the same
-netlist.
+byte for byte those of releases 1.1 and 1.2, so release 1.3 drops in for
+them. The Liberty views changed with the new clock tree and hold repair
+(run r16). Synthesis keeps only the path inside the checkout in the names
+that Yosys takes from an RTL function's source file, so two checkouts write
+the same netlist and DEF, and the same SPEF but for its date line.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +541,8 @@ netlist.
        them
    * - Routed netlist
      - nrutx.v
-     - Verilog of the final database, with the scan chains stitched, the
-       tree, hold and port buffers in place, and the push refusal logic
+     - Verilog of the final database, with the scan chains stitched and the
+       tree, hold and port buffers in place
      - physical-only cells (taps, fill) and the supply connections
    * - LEF
      - nrutx.lef
