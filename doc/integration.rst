@@ -37,8 +37,8 @@ The L runs through (0, 0), (244.600, 0), (244.600, 117.408), (158.990,
 117.408), (158.990, 195.680) and (0, 195.680). The notch's inner corner is
 at (158.990, 117.408). The synthesized cells and macros fill the L to
 54.0%. After the clock tree, hold repair and the ECO stage, the final
-database of run r11 fills it to 55.2% (7,616 um2 of cells, 15,098 um2 of
-macros).
+database of run r16 (release 1.3) fills it to 54.3% (7,240 um2 of cells,
+15,098 um2 of macros).
 
 The notch holds nothing of the block: no rows, no cells, no power grid and
 no routing. The block's database obstructs it on M1 to M9, and the LEF cuts
@@ -202,9 +202,9 @@ Port budgets count from the mean clock arrival at the block's registers.
 A neighbour on the same clock should therefore clock its port registers at
 about the arrival below, or the budgets shift by the difference. The table
 gives the mean arrival from the pin at the registers of each clock, as
-sign-off measured it on run r11 with extracted parasitics.
+sign-off measured it on run r16 (release 1.3) with extracted parasitics.
 
-.. list-table:: Mean clock arrival at the registers, run r11 (ps)
+.. list-table:: Mean clock arrival at the registers, run r16 (ps)
    :header-rows: 1
 
    * - Clock
@@ -216,74 +216,77 @@ sign-off measured it on run r11 with extracted parasitics.
    * - clk_core
      - FULL
      - clk_pll
-     - 297.7
-     - 231.0
-     - 194.4
+     - 274.9
+     - 213.6
+     - 180.3
    * - clk_core
      - ECO
      - clk_sr
-     - 295.8
-     - 229.3
-     - 192.9
+     - 273.1
+     - 212.1
+     - 178.9
    * - clk_core
      - SHIFT
      - clk_scan
-     - 298.4
-     - 231.6
-     - 194.8
+     - 275.4
+     - 214.2
+     - 180.7
    * - clk_cfg
      - FULL
      - clk_pll
-     - 292.7
-     - 222.0
-     - 182.8
+     - 297.7
+     - 225.8
+     - 185.8
    * - clk_cfg
      - ECO
      - clk_sr
-     - 290.7
-     - 220.4
-     - 181.4
+     - 295.8
+     - 224.3
+     - 184.4
    * - clk_cfg
      - SHIFT
      - clk_scan
-     - 293.3
-     - 222.6
-     - 183.2
+     - 298.1
+     - 226.4
+     - 186.2
    * - clk_dfe
      - FULL and ECO
      - clk_dfe
-     - 88.8
-     - 68.2
-     - 56.9
+     - 88.3
+     - 67.5
+     - 56.2
    * - clk_scan (DFE side)
      - SHIFT
      - clk_scan
-     - 332.5
-     - 244.3
-     - 192.9
+     - 311.1
+     - 228.8
+     - 180.9
    * - clk_pll
      - every mode
      - clk_pll
-     - 64.1
-     - 49.3
-     - 40.6
+     - 56.2
+     - 42.0
+     - 33.8
    * - clk_sr
      - every mode
      - clk_sr
-     - 58.3
-     - 42.6
-     - 33.4
+     - 57.3
+     - 41.6
+     - 32.5
 
 clk_pll and clk_sr clock only the clock switch's own flops, and no port is
-timed against them. Every port register sits within 26 ps of its clock's
-mean arrival in run r11 (clk_core at SS, the widest).
+timed against them. Every port register sits within 19 ps of its clock's
+mean arrival in run r16 (signoff's port skew).
 
-The flow's own report on run r11 gives clk_core's skew as 58.4 ps at SS and
-52.6 ps at FF in both modes (limit 80 ps). At SS the insertion to clk_core's
-sinks ranges from 284.3 to 342.7 ps from clk_pll and from 282.1 to 340.4 ps
-from clk_sr (limit 350 ps). To clk_cfg's registers it reaches 305.7 ps from
-clk_pll and 303.4 ps from clk_sr (limit 420 ps). The clock slew at the
-register pins is 53.6 ps at TT at worst (limit 60 ps).
+The project's own report on run r16 gives clk_core's skew as 68.2 ps at SS
+and 51.3 ps at FF in both modes (limit 80 ps), over the registers and the 13
+SRAM clock pins. The registers alone span 263.7 to 302.2 ps at SS from
+clk_pll; eleven of the SRAMs are clocked 12 to 30 ps after the latest
+register, and they set the spread. At SS the insertion to clk_core's sinks
+ranges from 263.7 to 331.9 ps from clk_pll and from 261.6 to 329.8 ps from
+clk_sr (limit 350 ps). To clk_cfg's registers it reaches 311.4 ps from
+clk_pll and 309.3 ps from clk_sr (limit 420 ps). The clock slew at the
+register pins is 49.2 ps at TT at worst (limit 60 ps).
 
 Mode switch
 ===========
@@ -447,27 +450,31 @@ Test mode
   underflows, because the block cannot compute samples fast enough at
   100 MHz.
 
-The chains of run r11 hold 7,915 flops. The scan shift check passed a
+The chains of run r16 hold 7,916 flops. The scan shift check passed a
 pattern through each of them on the run's final database.
 
-.. list-table:: Scan chains, run r11
+.. list-table:: Scan chains, run r16
    :header-rows: 1
 
    * - Chain
      - Flops (shift length)
      - Lockup latches
      - scan_out against scan_in
-   * - 0, 1, 3, 4, 6
+   * - 0, 4, 6
      - 989
      - none
      - inverted
-   * - 2, 5
-     - 990
-     - 2
-     - not inverted
-   * - 7
+   * - 1, 3, 7
      - 990
      - none
+     - not inverted
+   * - 2
+     - 989
+     - 2
+     - inverted
+   * - 5
+     - 990
+     - 2
      - not inverted
 
 Power and IR drop
@@ -488,7 +495,7 @@ pins with ideal supplies there, at TT (0.7 V), with the power of the
 testbench's sustained FULL workload and 5 mW for each of the 13 SRAM
 macros.
 
-.. list-table:: Static IR drop, run r11
+.. list-table:: Static IR drop, run r16 (the same as run r11)
    :header-rows: 1
 
    * - Rail
@@ -507,7 +514,7 @@ macros.
      - 3%
      - the same macro, at (61.68, 173.18)
 
-The block draws 119.3 mW at TT in that workload (run r11), 101.6 mW of it
+The block draws 119.0 mW at TT in that workload (run r16), 101.6 mW of it
 in the SRAM macros. The macros' power comes from their typical-only views,
 so the power and the drop are estimates.
 
