@@ -85,3 +85,40 @@ one of the eight tree nets nearest the pin that brings the SRAM clock
 nearest to the earliest clk_core register plus 5 ps, measured for each
 candidate, so that the skew measure, which counts register and SRAM clock
 pins, and the insertion delay do not grow.
+
+This part did not work as planned. Near every SRAM but the slot 0 pair of
+the candidate store, the only tree nets are leaf outputs, so the SRAM clock
+comes one buffer after a leaf. The tree stage's estimate put those clocks
+inside the registers' spread, but once routed (run r16, FULL at SS) the
+registers span 263.7 to 302.2 ps and eleven SRAMs are clocked at 314.4 to
+331.9 ps, later than every register. They set the skew measure at 68.2 ps
+(release 1.2: 58.4 ps) and ask more hold at the SRAM inputs, not less. The
+SRAM input class still fell from 422 to 155 hold cells, because of the
+lower margin and the delay cells. Driving each SRAM's buffer from a leaf
+buffer's input net, beside the leaf buffer, would clock it with that leaf's
+registers; this was not tried in release 1.3.
+
+Hold cells
+==========
+
+.. list-table:: Hold cells by class, release 1.2 (run r14 on r13's database) and release 1.3 (run r16)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.3
+   * - scan SI
+     - 3,427
+     - 1
+   * - hold cell driving a hold cell
+     - 1,312
+     - 135
+   * - SRAM input
+     - 422
+     - 155
+   * - logic
+     - 1,610
+     - 1,002
+   * - total (area)
+     - 6,771 (502.8 um2)
+     - 1,293 (127.0 um2)

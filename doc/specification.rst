@@ -13,9 +13,11 @@ cells.
 
 What is seen at the ports and registers is specified in the interface
 document (*nrutx interface*). This document gives the function, the
-arithmetic, the structure and the physical plan of release 1.2. Release 1.2
-is release 1.1 with the push refusal ECO, which changes the register side
-alone (see Grant push and its refusal).
+arithmetic, the structure and the physical plan of release 1.3. Release 1.2
+added the push refusal to release 1.1, which changes the register side alone
+(see Grant push and its refusal). Release 1.3 has release 1.2's function,
+implemented again from source with the hold repair planned around the clock
+tree.
 
 Modes and numerology
 ====================
@@ -985,14 +987,13 @@ Insertion delay budget
      - 330 (limit 350)
      - 395 (limit 420)
 
-The built tree of run r11 stays within both limits at SS. The insertion to
-the farthest clk_core sink is 342.7 ps from clk_pll and 340.4 ps from
-clk_sr, and to clk_cfg's registers 305.7 and 303.4 ps, with a skew of 58.4
-ps. Release 1.2's PUSH_REFUSED flop joins an existing clk_cfg leaf, which
-takes clk_cfg's insertion to 307.1 and 304.9 ps (run r13); the other
-figures are unchanged. Every clock leaf whose sinks spread over more than 50 um of half
+The built tree of release 1.3 (run r16) stays within both limits at SS.
+The insertion to the farthest clk_core sink is 331.9 ps from clk_pll and
+329.8 ps from clk_sr, and to clk_cfg's registers 311.4 and 309.3 ps, with a
+skew of 68.2 ps over the registers and SRAM clock pins (releases 1.1 and
+1.2: 342.7 ps, 305.7 to 307.1 ps and 58.4 ps). Every clock leaf whose sinks spread over more than 50 um of half
 perimeter is cut in two at the tree stage, which keeps the clock slew at
-the registers under 60 ps at TT (53.6 ps at worst). clk_sr's switch synchronizer flops have a pin buffer, as clk_pll's
+the registers under 60 ps at TT (49.2 ps at worst in release 1.3). clk_sr's switch synchronizer flops have a pin buffer, as clk_pll's
 have. Driven straight from the pin, they slowed clk_sr's edge at the switch
 and took the insertion from clk_sr to 355.0 ps in run r08.
 
