@@ -180,3 +180,14 @@ Runs
      - 47,790
      - 7,236 cells
      - r15_hold_planned.rst
+   * - r16
+     - 5302dce (synthesis to detailed route), 808ff29 (closure stage, views), 1810078 (signoff), clean clone, empty build
+     - whole flow, closure stage, views, own checks, whole signoff run: SIGNOFF PASS, 28 pass, goals met (release 1.3)
+     - signoff +0.0561
+     - 0
+     - signoff +0.0032
+     - 0
+     - 0
+     - 47,837
+     - 7,240 cells, 1,293 hold cells
+     - r16_release_1_3.rst
