@@ -63,6 +63,8 @@ export POST_FLOORPLAN_TCL  = $(NRUTX_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS      = $(NRUTX_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(NRUTX_FLOW)/macros.tcl
 export PDN_TCL             = $(NRUTX_FLOW)/pdn.tcl
+# Spare clusters go in as fixed cells once the grid stands, so that placement works round them.
+export POST_PDN_TCL        = $(NRUTX_FLOW)/spares.tcl
 export MACRO_ROWS_HALO_X   = 1.08        # rows stop 20 sites beside a macro
 export MACRO_ROWS_HALO_Y   = 0.54        # and two rows above and below it
 
@@ -90,7 +92,7 @@ $(NRUTX_RESULTS)/2_1_floorplan.odb: $(NRUTX_FLOW)/floorplan_size.tcl $(NRUTX_FLO
   $(NRUTX_FLOW)/geometry.tcl $(NRUTX_FLOW)/pins.tcl $(NRUTX_FLOW)/scan_swap.tcl $(NRUTX_FLOW)/config.mk \
   $(NRUTX_FLOW)/backend.mk
 $(NRUTX_RESULTS)/2_2_floorplan_macro.odb: $(NRUTX_FLOW)/macros.tcl
-$(NRUTX_RESULTS)/2_4_floorplan_pdn.odb: $(NRUTX_FLOW)/pdn.tcl
+$(NRUTX_RESULTS)/2_4_floorplan_pdn.odb: $(NRUTX_FLOW)/pdn.tcl $(NRUTX_FLOW)/spares.tcl
 $(NRUTX_RESULTS)/3_3_place_gp.odb: $(NRUTX_FLOW)/scan_stitch.tcl
 $(NRUTX_RESULTS)/3_5_place_dp.odb: $(NRUTX_FLOW)/supply_connect.tcl
 
