@@ -24,7 +24,7 @@ export CTS_ARGS               = -clk_nets "clk_core clk_cfg clk_dfe_int" \
 # any endpoint within 40 ps of failing, in every mode at both corners (scripts/hold_gap.py, with
 # the DFE side's registers and the synchronizer first stages apart, whose SHIFT hold the
 # flow's SDC does not time and the closure stage repairs under the SHIFT constraints).
-export HOLD_SLACK_MARGIN  = 3
+export HOLD_SLACK_MARGIN  = 4
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 

@@ -161,17 +161,30 @@ $buffer setPlacementStatus PLACED
 puts [format "nrutx cts: clk_cfg gate on %s (arrival %.1f ps), target %.1f ps" [$source getName] $arrival $target]
 
 # SRAM CLOCK PINS
-# The fakeram views ask 50 ps of hold on every input, so each SRAM is clocked at the early edge of
-# the registers' arrivals instead of with its neighbours. Each gets a leaf buffer of its own beside
-# its clock pin, driven from the tree net that brings its clock nearest to the earliest clk_core
-# register plus 5 ps, so that skew and insertion stay as they were and the SRAM input paths gain
-# the gap to the leaves around them for hold, which they give up for setup. The eight tree nets
-# nearest the pin are tried in turn and measured. Joined to a leaf net directly, an SRAM's 25 fF
-# and stub slowed that leaf's registers by 40 ps.
+# The fakeram views ask 50 ps of hold on every input, so each SRAM is clocked early in the span
+# of the registers' arrivals, at the tenth percentile. Each gets a buffer of its own beside one
+# of the eight leaf buffers nearest its clock pin, driven from that leaf buffer's input net, so
+# that the SRAM clock comes from the level of the tree that clocks its neighbours. The long wire
+# to the pin is then the SRAM buffer's own load and no shared tree net carries it. Hung one
+# buffer after a leaf, as in release 1.3, eleven SRAMs arrived after every register. Joined to a
+# leaf net directly, an SRAM's 25 fF and stub slowed that leaf's registers by 40 ps.
 estimate_parasitics -placement
-set core_earliest [tcl::mathfunc::min {*}[lmap pin $core_pins {get_property $pin arrival_max_rise}]]
-set sram_target [expr {$core_earliest + 5.0}]
-puts [format "nrutx cts: earliest clk_core register at %.1f ps, SRAM clock target %.1f ps" $core_earliest $sram_target]
+set core_sorted [lsort -real [lmap pin $core_pins {get_property $pin arrival_max_rise}]]
+set sram_target [lindex $core_sorted [expr {[llength $core_sorted] / 10}]]
+puts [format "nrutx cts: clk_core registers %.1f to %.1f ps, SRAM clock target %.1f ps" \
+  [lindex $core_sorted 0] [lindex $core_sorted end] $sram_target]
+set leaves {}
+foreach candidate $tree {
+  if {[string match clkbuf_leaf_* [[lindex $candidate 0] getName]]} {
+    lappend leaves [lindex $candidate 0]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match nrutx_clock_leaf_* [$inst getName]]
+      && [nrutx_clock_root [[$inst findITerm A] getNet]] eq "u_clocks.u_test_bypass.u_cell"} {
+    lappend leaves $inst
+  }
+}
 set index 0
 foreach name $::nrutx_sram_clocks {
   set sram [$block findInst $name]
@@ -186,19 +199,8 @@ foreach name $::nrutx_sram_clocks {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
-  # Outside the macro. R0 macros have their pins on the west edge, MY macros on the east edge.
-  set box [$sram getBBox]
-  if {[$sram getOrient] eq "MY"} {
-    set bx [expr {[$box xMax] + 2 * $dbu}]
-  } else {
-    set bx [expr {[$box xMin] - 2 * $dbu - [[$buffer getMaster] getWidth]}]
-  }
-  $buffer setLocation $bx $y
-  $buffer setPlacementStatus PLACED
-
   set near {}
-  foreach candidate $tree {
-    set inst [lindex $candidate 0]
+  foreach inst $leaves {
     lassign [$inst getLocation] cx cy
     lappend near [list [expr {abs($cx - $x) + abs($cy - $y)}] $inst]
   }
@@ -210,7 +212,10 @@ foreach name $::nrutx_sram_clocks {
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
-    $input connect [[$inst findITerm Y] getNet]
+    $input connect [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] cx cy
+    $buffer setLocation [expr {$cx + [[$inst getMaster] getWidth]}] $cy
+    $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
     if {abs($arrival - $sram_target) < $best_error} {
@@ -220,9 +225,11 @@ foreach name $::nrutx_sram_clocks {
   }
   lassign $best source distance arrival
   [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [[$source findITerm Y] getNet]
-  puts [format "nrutx cts: %s on its own leaf buffer after %s, %.1f um away, clock at %.1f ps" $name \
-    [$source getName] [expr {$distance / double($dbu)}] $arrival]
+  [$buffer findITerm A] connect [[$source findITerm A] getNet]
+  lassign [$source getLocation] cx cy
+  $buffer setLocation [expr {$cx + [[$source getMaster] getWidth]}] $cy
+  puts [format "nrutx cts: %s on its own buffer beside leaf buffer %s, %.1f um from the pin, clock at %.1f ps" \
+    $name [$source getName] [expr {$distance / double($dbu)}] $arrival]
   incr index
 }
 
