@@ -8,6 +8,7 @@ set utilization_low 51.0
 set utilization_ceiling 62.0
 set slvt_limit 25.0
 set skew_limit 80.0
+set skew_target_slow 60.0
 set insertion_limit 350.0
 set cfg_insertion_limit 420.0
 
@@ -122,12 +123,19 @@ if {[info exists ::env(NRUTX_MODE)]} {
   }
 
   lassign [latest [concat $core_pins $sram_pins]] core_early core_late
+  lassign [latest $core_pins] register_early register_late
+  lassign [latest $sram_pins] sram_early sram_late
   lassign [latest $cfg_pins] cfg_early cfg_late
   set source [dict get {FULL clk_pll ECO clk_sr} $mode]
   set skew [expr {$core_late - $core_early}]
 
+  # Release 1.4 holds the skew to 60 ps at the slow corner, inside the specification's 80 ps.
+  set limit [expr {$corner eq "slow" ? $::skew_target_slow : $::skew_limit}]
   puts [format "%s clk_core skew %.1f ps over %d registers and %d SRAM clock pins (limit %.0f ps) %s" \
-    $tag $skew [llength $core_pins] [llength $sram_pins] $::skew_limit [verdict [expr {$skew <= $::skew_limit}]]]
+    $tag $skew [llength $core_pins] [llength $sram_pins] $limit [verdict [expr {$skew <= $limit}]]]
+  puts [format "%s SRAM clock pins %.1f to %.1f ps, inside the clk_core registers' %.1f to %.1f ps %s" \
+    $tag $sram_early $sram_late $register_early $register_late \
+    [verdict [expr {$sram_early >= $register_early && $sram_late <= $register_late}]]]
   puts [format "%s insertion from %s to clk_core's sinks %.1f to %.1f ps (limit %.0f ps) %s" \
     $tag $source $core_early $core_late $::insertion_limit [verdict [expr {$core_late <= $::insertion_limit}]]]
   puts [format "%s insertion from %s to clk_cfg's %d registers %.1f to %.1f ps (limit %.0f ps) %s" \
@@ -244,7 +252,7 @@ foreach mode {FULL ECO} {
         incr figures
       }
     }
-    if {$code || $figures != 3} {
+    if {$code || $figures != 4} {
       puts "$mode $corner: timing session failed (exit $code, $figures figures)"
       foreach line [lrange [lsearch -all -inline -regexp $lines {ERROR|Error}] 0 4] {
         puts "  $line"

@@ -1,10 +1,10 @@
-# Usage: NRUTX_DB=FILE NRUTX_BROKEN_DB=FILE NRUTX_BREAK=slvt|skew openroad -exit tests/own/break_physical.tcl
+# Usage: NRUTX_DB=FILE NRUTX_BROKEN_DB=FILE NRUTX_BREAK=slvt|skew|sram openroad -exit tests/own/break_physical.tcl
 read_db $::env(NRUTX_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# A third of the cells swapped to SLVT, or the latest clk_core register
-# clocked through sixteen more buffers
+# A third of the cells swapped to SLVT, or the latest clk_core sink, or the
+# latest SRAM, clocked through sixteen more buffers
 if {$::env(NRUTX_BREAK) eq "slvt"} {
   set swapped 0
   set cells [llength [$block getInsts]]
@@ -23,8 +23,8 @@ if {$::env(NRUTX_BREAK) eq "slvt"} {
   }
   puts "break_physical: $swapped cells swapped to SLVT"
 } else {
-  # The clk_core sink with the latest clock arrival, a register or an SRAM,
-  # is made later still.
+  # The clk_core sink with the latest clock arrival, a register or an SRAM
+  # (or an SRAM alone), is made later still.
   set platform /opt/orfs/flow/platforms/asap7
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*]] {
     if {![string match *SRAM* $lib]} {
@@ -42,6 +42,9 @@ if {$::env(NRUTX_BREAK) eq "slvt"} {
   set clock ""
   foreach pin [all_registers -clock clk_core -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
+    if {$::env(NRUTX_BREAK) eq "sram" && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
     if {$arrival ne "" && $arrival > $latest} {
       set latest $arrival
       set clock [sta::sta_to_db_pin $pin]

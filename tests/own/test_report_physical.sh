@@ -48,6 +48,11 @@ else
   grep "clk_core skew" "$work/skew.log"
   grep -q "FULL slow: clk_core skew .* FAIL" "$work/skew.log" || fail "the late register does not fail the skew"
 
+  break_copy sram "$work/sram.odb"
+  report "$work/sram.odb" "$work/sram.log" && fail "the copy with a late SRAM passes"
+  grep "SRAM clock pins" "$work/sram.log"
+  grep -q "FULL slow: SRAM clock pins .* FAIL" "$work/sram.log" || fail "the late SRAM is not reported outside the registers' span"
+
   # A tree that already misses the skew must at least show the late register.
   before=$(sed -n 's/^FULL slow: clk_core skew \([0-9.]*\) ps.*/\1/p' "$work/reference.log")
   after=$(sed -n 's/^FULL slow: clk_core skew \([0-9.]*\) ps.*/\1/p' "$work/skew.log")
