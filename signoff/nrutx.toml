@@ -6,12 +6,12 @@ synth = "build/flow/results/asap7/nrutx/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/nrutx/eco/6_final.odb"
 gds = "build/flow/results/asap7/nrutx/eco/6_final.gds"
 
-# GOALS OF RELEASE 1.3
-# Release 1.2 had 7,621.0 um2 of cells and 119.30 mW. Release 1.3 implements the same function
-# again with the hold padding planned around the clock tree, and must come in under both.
+# GOALS OF RELEASE 1.4
+# Release 1.3 had 7,239.8 um2 of cells and 119.00 mW. Release 1.4 adds the spare clusters for
+# metal-only changes, which count in the cell area (doc/implementation.rst), and keeps the power.
 [[goal]]
 figure = "cell_area_um2"
-max = 7350
+max = 7450
 
 [[goal]]
 figure = "power_mw"
@@ -19,7 +19,8 @@ max = 119.3
 
 # HAND-OFF VIEWS
 # The committed views are the ones that make views writes from this database. The LEF and the pin
-# orders must stay byte for byte release 1.2's, so that release 1.3 drops in for it.
+# orders must stay byte for byte release 1.3's, so that release 1.4 drops in for it. The spare
+# list is one of the text views.
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/views/*.lef"
