@@ -33,13 +33,13 @@ proc finish {} {
 set settings [dict create]
 set config [open "$root/flow/config.mk"]
 foreach line [split [read $config] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*:?=\s*([^$#]*?)\s*$} $line -> name value]} {
+  if {[regexp {^export\s+(\w+)\s*:?=\s*([^$#]*?)\s*(#.*)?$} $line -> name value]} {
     dict set settings $name $value
   }
 }
 close $config
 foreach name {NRUTX_UTILIZATION NRUTX_ASPECT NRUTX_NOTCH_WIDTH NRUTX_NOTCH_HEIGHT NRUTX_CORE_MARGIN
-              NRUTX_SCAN_CHAINS MAX_ROUTING_LAYER} {
+              NRUTX_SCAN_CHAINS MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
   if {![dict exists $settings $name]} {
     fail settings "flow/config.mk does not set $name"
     finish
@@ -91,8 +91,11 @@ set tech [[ord::get_db] getTech]
 proc um {value} {
   return [expr {$value / double($::nrutx(dbu))}]
 }
+proc corners {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 proc box_um {box} {
-  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  return [lmap value [corners $box] {um $value}]
 }
 proc overlaps {first second} {
   lassign $first x1 y1 x2 y2
@@ -499,5 +502,130 @@ expect scan {[llength $lengths] < $chain_count || [tcl::mathfunc::max {*}$length
   "chains are unbalanced: $lengths flops"
 pass scan "$chain_count chains of $lengths flops, $scan_flops scan flops, all on scan_en"
 pass scan_ends "every chain starts and ends on a clk_core register, never on a synchronizer's first stage"
+
+# SPARE CLUSTERS
+# Boxes here are in database units, because a spare may abut the notch margin or a halo exactly.
+set spare_roles {tielo inv_0 inv_1 buf nand2_0 nand2_1 nor2 and2 nand3 ao21 xnor2 tiehi aoi22 ao22 dff dffr}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d\d+)_(\w+)$} [$inst getName] -> cluster role]} {
+    dict set clusters $cluster $role $inst
+  }
+}
+expect spares {[dict size $clusters] > 0} "no spare clusters"
+dict for {cluster members} $clusters {
+  set missing [lmap role $spare_roles {if {[dict exists $members $role]} continue; set role}]
+  set unknown [lmap role [dict keys $members] {if {$role in $spare_roles} continue; set role}]
+  expect spares {$missing eq {} && $unknown eq {}} "cluster $cluster lacks {$missing}, has unknown roles {$unknown}"
+}
+
+# First macro whose box, grown by dx to the sides and dy above and below, overlaps a box.
+proc macro_near {box dx dy} {
+  foreach macro $::macros {
+    lassign [corners [$macro getBBox]] x1 y1 x2 y2
+    if {[overlaps $box [list [expr {$x1 - $dx}] [expr {$y1 - $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]]} {
+      return [$macro getName]
+    }
+  }
+  return ""
+}
+set dbu $::nrutx(dbu)
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set keepout_dbu [lmap value $keepout_box {expr {round($value * $dbu)}}]
+
+# Rows by origin, and every placed cell by the row pitches its box spans
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+proc pitches {box} {
+  lassign $box x1 y1 x2 y2
+  set found {}
+  for {set pitch [expr {$y1 / $::row_pitch}]} {$pitch * $::row_pitch < $y2} {incr pitch} {
+    lappend found $pitch
+  }
+  return $found
+}
+set row_spans [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  dict lappend row_spans $y [list $x [[$row getBBox] xMax] [[$row getSite] getWidth] [$row getOrient]]
+}
+set bins [dict create]
+foreach inst $cells {
+  foreach pitch [pitches [corners [$inst getBBox]]] {
+    dict lappend bins $pitch $inst
+  }
+}
+
+set clocked [dict create]
+foreach clock [all_clocks] {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set clocked [[sta::sta_to_db_inst $cell] getName] [get_name $clock]
+  }
+}
+
+set spare_count 0
+dict for {cluster members} $clusters {
+  dict for {role inst} $members {
+    incr spare_count
+    set name [$inst getName]
+    set box [corners [$inst getBBox]]
+    lassign $box x1 y1 x2 y2
+    set at [format "%s at %.3f %.3f" $name [um $x1] [um $y1]]
+    expect spare_fixed {[$inst getPlacementStatus] eq "FIRM"} "$name is [$inst getPlacementStatus], not FIRM"
+
+    set on_site 0
+    foreach span [expr {[dict exists $row_spans $y1] ? [dict get $row_spans $y1] : {}}] {
+      lassign $span low high site orient
+      incr on_site [expr {$x1 >= $low && $x2 <= $high && ($x1 - $low) % $site == 0 && [$inst getOrient] eq $orient}]
+    }
+    expect spare_rows {$on_site > 0} "$at ([$inst getOrient]) is not on a site of a row in the row's orientation"
+
+    expect spare_notch {![overlaps $box $keepout_dbu]} "$at lies in the notch or the core margin before it"
+    set over [macro_near $box 0 0]
+    set beside [macro_near $box $halo_x $halo_y]
+    expect spare_macro {$over eq ""} "$at lies over $over"
+    expect spare_halo {$over ne "" || $beside eq ""} "$at lies in the halo of $beside"
+
+    set neighbours {}
+    foreach pitch [pitches $box] {
+      foreach other [expr {[dict exists $bins $pitch] ? [dict get $bins $pitch] : {}}] {
+        if {$other ne $inst && [overlaps $box [corners [$other getBBox]]] && [$other getName] ni $neighbours} {
+          lappend neighbours [$other getName]
+        }
+      }
+    }
+    expect spare_overlap {$neighbours eq {}} "$at overlaps [lrange $neighbours 0 4]"
+
+    # Ties drive their own net, flop set and reset sit on tiehi, every other input on tielo.
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      if {[string match tie* $role] && [$iterm getIoType] eq "OUTPUT"} {
+        expect spare_ties {$net_name eq $name} "$name/$pin drives $net_name, not its own tie net $name"
+      } elseif {[$iterm isInputSignal]} {
+        set tie spare_${cluster}_[expr {$pin in {SETN RESETN} ? "tiehi" : "tielo"}]
+        expect spare_ties {$net_name eq $tie} "$name/$pin is on $net_name, not $tie"
+      }
+    }
+
+    if {[dict exists $on_chain $name]} {
+      fail spare_flops "$name is on scan chain [dict get $on_chain $name]"
+    }
+    if {[dict exists $clocked $name]} {
+      fail spare_flops "$name is clocked by [dict get $clocked $name]"
+    }
+  }
+}
+pass spares "[dict size $clusters] clusters of [llength $spare_roles] roles, $spare_count spare cells"
+pass {spare_fixed spares} "every spare FIRM"
+pass {spare_rows spares} "every spare on a row site, in the row's orientation"
+pass {spare_notch spares} "no spare in the notch or its margin"
+pass {spare_macro spares} "no spare over a macro"
+pass {spare_halo spares} \
+  "no spare in a macro halo ($::env(MACRO_ROWS_HALO_X) um beside, $::env(MACRO_ROWS_HALO_Y) um above and below)"
+pass {spare_overlap spares} "no spare overlaps another instance"
+pass {spare_ties spares} "every spare input on its own cluster's tie net"
+pass {spare_flops spares} "no spare flop on a scan chain or a clock"
 
 finish

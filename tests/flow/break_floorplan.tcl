@@ -54,6 +54,38 @@ write_db $out/chain_end_dfe.odb
 $input disconnect
 $input connect $chain_end
 
+# SPARE IN THE NOTCH, IN A HALO AND OVER A MACRO
+# One spare inverter goes to each place in turn and back: near the die's northeast corner, its
+# own width west of the candidate store macro above, and that macro's centre. Each place is
+# rounded to whole sites and to pairs of rows from the spare's own, so that the spare keeps the
+# orientation of its row and fails on nothing else there.
+proc write_moved {inst x y file} {
+  lassign [$inst getLocation] home_x home_y
+  set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set pair [expr {2 * [[$inst getMaster] getHeight]}]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$home_x + $site * round(($x - $home_x) / double($site))}] \
+    [expr {$home_y + $pair * round(($y - $home_y) / double($pair))}]
+  $inst setPlacementStatus $status
+  write_db $file
+  $inst setPlacementStatus PLACED
+  $inst setLocation $home_x $home_y
+  $inst setPlacementStatus $status
+}
+set spare [$block findInst spare_00_inv_0]
+if {$spare eq "NULL"} {
+  error "no spare_00_inv_0 to move"
+}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set box [$macro getBBox]
+write_moved $spare [expr {[$die xMax] - 10 * $dbu}] [expr {[$die yMax] - 10 * $dbu}] $out/spare_in_notch.odb
+write_moved $spare [expr {[$box xMin] - 2 * [[$spare getMaster] getWidth]}] [expr {[$box yMin] + 5 * $dbu}] \
+  $out/spare_in_halo.odb
+write_moved $spare [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+  $out/spare_over_macro.odb
+
 # PUSCH PIN ON THE EAST EDGE
 set die [$block getDieArea]
 set bpin [lindex [[$block findBTerm {pusch_data[0]}] getBPins] 0]

@@ -39,7 +39,8 @@ if ! NRUTX_CHECK_DB=$database NRUTX_BROKEN_DIR=$work openroad -no_init -exit \
   result fail "broken copies were not written, see $work/break.log"
 else
   for case in "rotated_macro:FAIL macro_orientation" "moved_pin:FAIL pins: pusch_data[0]" \
-      "chain_end_dfe:FAIL scan_ends: chain 7 ends on"; do
+      "chain_end_dfe:FAIL scan_ends: chain 7 ends on" "spare_in_notch:FAIL spare_notch: spare_00_inv_0 at" \
+      "spare_in_halo:FAIL spare_halo: spare_00_inv_0 at" "spare_over_macro:FAIL spare_macro: spare_00_inv_0 at"; do
     name=${case%%:*}
     expected=${case#*:}
     run_check "$work/$name.odb" "$work/$name.log"
