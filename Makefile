@@ -55,12 +55,13 @@ FINAL_ODB     := $(FINAL_DIR)/6_final.odb
 FINAL_NETLIST := $(FINAL_DIR)/6_final.v
 FINAL_SPEF    := $(FINAL_DIR)/6_final.spef
 
-.PHONY: check-reset-netlist check-modeswitch-netlist check-scan-placed final-checks
+.PHONY: check-reset-netlist check-modeswitch-netlist check-scan-placed check-sr-select final-checks
 
 own-checks: check-latency check-reset check-modeswitch report-physical final-checks
 
 # The checks of a routed database
-final-checks: check-reset-netlist check-modeswitch-netlist check-scan report-physical-final report-hold-cells
+final-checks: check-reset-netlist check-modeswitch-netlist check-scan report-physical-final report-hold-cells \
+  check-sr-select
 
 check-latency:
 	scripts/check_decision_latency
@@ -80,6 +81,12 @@ check-modeswitch-netlist:
 
 check-scan:
 	scripts/check_scan_shift --odb $(FINAL_ODB) --build $(OWN_DIR)/scan_shift
+
+# signoff's crossing search loses sr_enable into select_eco and the run synchronizers wherever the
+# clock switch's held enable pins sit on the register's own net, so these paths are checked here.
+check-sr-select:
+	set -o pipefail; mkdir -p $(OWN_DIR); NRUTX_DB=$(FINAL_ODB) \
+	  openroad -no_init -no_splash -exit scripts/check_sr_select.tcl | tee $(OWN_DIR)/sr_select.txt
 
 check-scan-placed:
 	scripts/check_scan_shift --odb $(PLACED_ODB) --build build/own/scan_shift_placed

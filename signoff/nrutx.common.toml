@@ -24,6 +24,9 @@ to = ["u_clocks.u_mode_sync.stage0", "u_clocks.mode_stage0"]
 gated_by = ["u_clocks.core_rst_reg"]
 reason = "mode_eco is an asynchronous level from the chip's clock controller, taken by two flops in clk_core for the switch controller and two on clk_pll for the restart choice"
 
+# The crossing search takes the switch cell's A2 and B2 case analysis as the value of the whole
+# enable net. While sr_enable and pll_enable drive those pins unbuffered, it does not see them into
+# the run synchronizers, select_eco and sr_stage0. scripts/check_sr_select.tcl checks those paths.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clocks.pll_enable", "u_clocks.sr_enable"]
