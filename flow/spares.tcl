@@ -177,7 +177,8 @@ puts "nrutx spares: [llength $samples] sample points, $lattice_clusters clusters
 
 # CELLS
 # Every input is tied by the cluster's own tie cells, the flop's set and reset high, every other
-# input low. Outputs stay open. Gates, ties and tie nets are don't-touch, so no repair or buffer
+# input low. The tie nets are spare_NN_high and spare_NN_low, because a Verilog reader refuses a
+# net named like a cell. Outputs stay open. Gates, ties and tie nets are don't-touch, so no repair or buffer
 # removal uses them; the flops are left free, because a don't-touch flop stops the tree builder.
 set cluster 0
 set tie_nets {}
@@ -202,7 +203,7 @@ foreach slot [lsort -index 0 -integer [lsort -index 1 -integer $taken]] {
       set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
       incr total
       if {[string match tie* $role]} {
-        set net [odb::dbNet_create $block ${prefix}_$role]
+        set net [odb::dbNet_create $block ${prefix}_[expr {$role eq "tiehi" ? "high" : "low"}]]
         [$inst findITerm [expr {$role eq "tiehi" ? "H" : "L"}]] connect $net
         dict set ties $role $net
       } else {

@@ -596,15 +596,16 @@ dict for {cluster members} $clusters {
     }
     expect spare_overlap {$neighbours eq {}} "$at overlaps [lrange $neighbours 0 4]"
 
-    # Ties drive their own net, flop set and reset sit on tiehi, every other input on tielo.
+    # Ties drive their own net, flop set and reset sit on spare_NN_high, every other input on spare_NN_low.
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
       if {[string match tie* $role] && [$iterm getIoType] eq "OUTPUT"} {
-        expect spare_ties {$net_name eq $name} "$name/$pin drives $net_name, not its own tie net $name"
+        set own spare_${cluster}_[expr {$role eq "tiehi" ? "high" : "low"}]
+        expect spare_ties {$net_name eq $own} "$name/$pin drives $net_name, not its own tie net $own"
       } elseif {[$iterm isInputSignal]} {
-        set tie spare_${cluster}_[expr {$pin in {SETN RESETN} ? "tiehi" : "tielo"}]
+        set tie spare_${cluster}_[expr {$pin in {SETN RESETN} ? "high" : "low"}]
         expect spare_ties {$net_name eq $tie} "$name/$pin is on $net_name, not $tie"
       }
     }
