@@ -11,7 +11,7 @@ PLACED_ODB   := $(NRUTX_RESULT_DIR)/3_place.odb
 
 .PHONY: test unit rtl-checks ci-bench ci-flow early model cases signoff own-checks own-tests check-views test-check-views \
   check-latency check-reset check-modeswitch check-scan report-physical report-physical-final report-paths \
-  report-hold-cells
+  report-hold-cells report-spares
 
 # CI
 # The flow comes first because it is the longest chain, and under make -j the other checks run beside it.
@@ -60,7 +60,8 @@ FINAL_SPEF    := $(FINAL_DIR)/6_final.spef
 own-checks: check-latency check-reset check-modeswitch report-physical final-checks
 
 # The checks of a routed database
-final-checks: check-reset-netlist check-modeswitch-netlist check-scan report-physical-final report-hold-cells
+final-checks: check-reset-netlist check-modeswitch-netlist check-scan report-physical-final report-hold-cells \
+  report-spares
 
 check-latency:
 	scripts/check_decision_latency
@@ -101,6 +102,11 @@ report-hold-cells:
 	  NRUTX_HOLD_SCAN_MAX=$(HOLD_CELLS_SCAN_MAX) openroad -no_init -no_splash -exit scripts/report_hold_cells.tcl \
 	  | tee $(OWN_DIR)/hold_cells.txt
 
+# Spare clusters of the final database: area share, reach, completeness and their ties.
+report-spares:
+	set -o pipefail; mkdir -p $(OWN_DIR); NRUTX_DB=$(FINAL_ODB) \
+	  openroad -no_init -no_splash -exit scripts/report_spares.tcl | tee $(OWN_DIR)/report_spares.txt
+
 # Worst paths by group in each mode at SS, for the run records, in build/report_paths/.
 NRUTX_DB ?= $(FINAL_ODB)
 
@@ -115,6 +121,7 @@ own-tests:
 	tests/own/test_scan_shift.sh
 	tests/own/test_report_physical.sh $(PLACED_ODB)
 	tests/own/test_hold_cells.sh $(FINAL_ODB) $(PLACED_ODB)
+	tests/own/test_spares.sh $(FINAL_ODB)
 	tests/own/test_views_arcs.sh views
 
 # SIGN-OFF

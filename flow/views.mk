@@ -17,6 +17,8 @@ nrutx-views:
 	  $(NRUTX_ROOT)/constraints/nrutx_shift.sdc $(NRUTX_ROOT)/constraints/nrutx_common.tcl $(NRUTX_VIEWS)/
 	set -o pipefail; NRUTX_VIEWS=$(NRUTX_VIEWS) \
 	  $(OPENROAD_CMD) -no_splash $(NRUTX_BACKEND)/views_physical.tcl 2>&1 | tee $(LOG_DIR)/7_views_physical.log
+	set -o pipefail; NRUTX_VIEWS=$(NRUTX_VIEWS) \
+	  $(OPENROAD_CMD) -no_splash $(NRUTX_BACKEND)/views_spares.tcl 2>&1 | tee $(LOG_DIR)/7_views_spares.log
 	set -o pipefail; for corner in $(CORNERS); do for mode in $(NRUTX_VIEW_MODES); do \
 	  NRUTX_VIEWS=$(NRUTX_VIEWS) NRUTX_VIEW_CORNER=$$corner NRUTX_VIEW_MODE=$$mode \
 	  $(OPENROAD_CMD) -no_splash $(NRUTX_BACKEND)/views_liberty.tcl 2>&1 \
@@ -27,6 +29,6 @@ nrutx-views:
 # The finish databases that the views read are compared by flow/stages.py. They are not listed
 # here, because a prerequisite on 6_final.gds would merge the GDS again at every call.
 nrutx-views: $(NRUTX_FLOW)/views.mk $(NRUTX_FLOW)/config.mk $(NRUTX_FLOW)/geometry.tcl \
-  $(NRUTX_BACKEND)/views_physical.tcl $(NRUTX_BACKEND)/views_liberty.tcl \
+  $(NRUTX_BACKEND)/views_physical.tcl $(NRUTX_BACKEND)/views_spares.tcl $(NRUTX_BACKEND)/views_liberty.tcl \
   $(NRUTX_ROOT)/constraints/nrutx_full.sdc $(NRUTX_ROOT)/constraints/nrutx_eco.sdc \
   $(NRUTX_ROOT)/constraints/nrutx_shift.sdc $(NRUTX_ROOT)/constraints/nrutx_common.tcl /opt/signoff/sdc.tcl
