@@ -162,12 +162,14 @@ puts [format "nrutx cts: clk_cfg gate on %s (arrival %.1f ps), target %.1f ps" [
 
 # SRAM CLOCK PINS
 # The fakeram views ask 50 ps of hold on every input, so each SRAM is clocked early in the span
-# of the registers' arrivals, at the tenth percentile. Each gets a buffer of its own beside one
-# of the eight leaf buffers nearest its clock pin, driven from that leaf buffer's input net, so
-# that the SRAM clock comes from the level of the tree that clocks its neighbours. The long wire
-# to the pin is then the SRAM buffer's own load and no shared tree net carries it. Hung one
-# buffer after a leaf, as in release 1.3, eleven SRAMs arrived after every register. Joined to a
-# leaf net directly, an SRAM's 25 fF and stub slowed that leaf's registers by 40 ps.
+# of the registers' arrivals, at the tenth percentile. Each gets a buffer of its own beside its
+# clock pin, driven from the input net of one of the eight leaf buffers nearest the pin, so that
+# the SRAM clock comes from the level of the tree that clocks its neighbours. Hung one buffer
+# after a leaf, as in release 1.3, eleven SRAMs arrived after every register. With the buffer
+# beside the leaf buffer instead (run r18), the four SRAMs 44 to 57 um from any leaf buffer came
+# 13 ps after the last register once routed, because their wire then ran into the clock pin's
+# 25 fF; beside the pin, the long wire loads only the buffer's input. Joined to a leaf net
+# directly, an SRAM's 25 fF and stub slowed that leaf's registers by 40 ps.
 estimate_parasitics -placement
 set core_sorted [lsort -real [lmap pin $core_pins {get_property $pin arrival_max_rise}]]
 set sram_target [lindex $core_sorted [expr {[llength $core_sorted] / 10}]]
@@ -199,6 +201,16 @@ foreach name $::nrutx_sram_clocks {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
+  # Outside the macro. R0 macros have their pins on the west edge, MY macros on the east edge.
+  set box [$sram getBBox]
+  if {[$sram getOrient] eq "MY"} {
+    set bx [expr {[$box xMax] + 2 * $dbu}]
+  } else {
+    set bx [expr {[$box xMin] - 2 * $dbu - [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+
   set near {}
   foreach inst $leaves {
     lassign [$inst getLocation] cx cy
@@ -213,9 +225,6 @@ foreach name $::nrutx_sram_clocks {
       $input disconnect
     }
     $input connect [[$inst findITerm A] getNet]
-    lassign [$inst getLocation] cx cy
-    $buffer setLocation [expr {$cx + [[$inst getMaster] getWidth]}] $cy
-    $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
     if {abs($arrival - $sram_target) < $best_error} {
@@ -226,9 +235,7 @@ foreach name $::nrutx_sram_clocks {
   lassign $best source distance arrival
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [[$source findITerm A] getNet]
-  lassign [$source getLocation] cx cy
-  $buffer setLocation [expr {$cx + [[$source getMaster] getWidth]}] $cy
-  puts [format "nrutx cts: %s on its own buffer beside leaf buffer %s, %.1f um from the pin, clock at %.1f ps" \
+  puts [format "nrutx cts: %s on its own buffer, driven ahead of leaf buffer %s, %.1f um away, clock at %.1f ps" \
     $name [$source getName] [expr {$distance / double($dbu)}] $arrival]
   incr index
 }
