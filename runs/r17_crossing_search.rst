@@ -1,5 +1,5 @@
-r17: why the crossing search lost sr_enable into select_eco
-============================================================
+r17: release 1.3's database, the lost crossing and the hold gap
+================================================================
 
 While core_rst holds after rst_n, u_clocks.select_eco loads u_clocks.sr_enable,
 which is clocked on the falling edge of clk_sr. In FULL clk_core follows
@@ -182,7 +182,9 @@ and the mode's SDC at SS, and checks:
 It is run as
 ``NRUTX_DB=build/flow/results/asap7/nrutx/eco/6_final.odb openroad -no_init -no_splash -exit scripts/check_sr_select.tcl``
 (2 threads per session unless NRUTX_THREADS says otherwise). It takes about
-three and a half minutes for the three modes, and is not part of make.
+three and a half minutes for the three modes. It runs among the own checks
+of the final database (``make check-sr-select``), and signoff/pending
+carries a 'tool:' row for the crossings that the search does not see.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +205,32 @@ three and a half minutes for the three modes, and is not part of make.
 The sign-off configuration keeps no entry for sr_enable into select_eco,
 because signoff fails an entry that matches nothing while B2 sits on the
 enable's net.
+
+Hold gap on release 1.3's database
+----------------------------------
+
+The flow's hold margin rests on the largest gap between the flow's hold
+slack and signoff's on one database. The tree changes in release 1.4, so the
+gap was measured again on release 1.3's final database from r16, with
+scripts/hold_gap.tcl through ORFS at 2 threads (56 s) and scripts/hold_gap.py
+against r16's signoff timing, with the DFE side's registers and the
+synchronizer first stages listed apart as before
+(runs/r17/hold_gap_release_1_3.txt).
+
+.. code-block:: text
+
+   mode   corner flow      ends      max      p99   median      min
+   FULL   FF     fast     12329     3.08     1.57     0.00   -31.46
+   FULL   SS     slow      1360     0.88     0.01     0.00    -0.98
+   largest gap (flow slack minus signoff slack): 3.08 ps
+
+ECO and SHIFT give the same figures. The gap grew from release 1.2's 2.69 ps
+to 3.08 ps, above the 3 ps margin of release 1.3. Only two endpoints of the
+IFFT's complex multiplier exceed 3 ps, each with about 30 ps of signoff
+slack. A separate count with hold_gap.py's readers, whose output is not
+committed, gave at most 1.58 ps below 20 ps of signoff slack, so release
+1.3 is not at risk. Release 1.4 repairs hold with a 4 ps margin, the next whole
+picosecond above 3.08 ps.
 
 What went unchecked
 -------------------
