@@ -2,10 +2,11 @@
 nrutx implementation notes
 ===========================
 
-These notes give the reasons behind the hold repair of release 1.3: where
-the scan chains run, how much margin the flow's hold repair keeps, which
-cells it may use, and where the SRAMs take their clock. The settings are in
-flow/backend.mk and flow/backend/cts_post.tcl.
+These notes give the reasons behind the implementation choices of
+releases 1.3 and 1.4: where the scan chains run, how much margin the flow's
+hold repair keeps, which cells it may use, where the SRAMs take their clock
+and how the spare cells for metal-only changes are laid out. The settings
+are in flow/backend.mk, flow/backend/cts_post.tcl and flow/spares.tcl.
 
 Hold margin
 ===========
@@ -45,10 +46,15 @@ Two groups are left out of the figure, because the flow's SDC does not time
 their hold as SHIFT does: the DFE side's registers, which take clk_scan in
 SHIFT but are a bounded crossing from clk_core in the flow, and the first
 stages of the synchronizers. The closure stage repairs both under the SHIFT
-constraints (flow/backend/eco.tcl). The margin is therefore 3 ps, the next
-whole picosecond above 2.69 ps. The 15 ps of releases 1.1 and 1.2 had never
-been measured, and it padded scan hops that sign-off passes (run r14). The
-10 ps hold uncertainty and the 5% OCV of the specification are unchanged.
+constraints (flow/backend/eco.tcl). The margin of release 1.3 was
+therefore 3 ps, the next whole picosecond above 2.69 ps. The 15 ps of
+releases 1.1 and 1.2 had never been measured, and it padded scan hops that
+sign-off passes (run r14). The 10 ps hold uncertainty and the 5% OCV of the
+specification are unchanged.
+
+The gap depends on the tree, so it is measured again on each release's
+final database. On release 1.3's (run r17) it was 3.08 ps at FF and
+0.88 ps at SS, so release 1.4 repairs with a 4 ps margin.
 
 Delay cells
 ===========
@@ -97,6 +103,134 @@ SRAM input class still fell from 422 to 155 hold cells, because of the
 lower margin and the delay cells. Driving each SRAM's buffer from a leaf
 buffer's input net, beside the leaf buffer, would clock it with that leaf's
 registers; this was not tried in release 1.3.
+
+Spare cells
+===========
+
+Release 1.4 carries spare cells in the base layers, so that a later fix of
+the function can be made by changing metal and vias only. They are placed by
+flow/spares.tcl right after the power grid, as fixed cells, so that global
+placement and legalization work round them.
+
+Kinds of change
+---------------
+
+We expect a metal fix in this design to be one of the following, each a few
+gates next to the logic it changes:
+
+- an enable gated by another condition, or inverted (AND2, NAND2, NOR2, INV)
+- one more bit in a compare (XNOR2, folded into the compare with NAND3 or
+  AND2)
+- one more leg of a mux (AO22, or AOI22 with an INV)
+- a new register with an enable or a reset (DFFHQNx1 with AO22 as its hold
+  mux, or DFFASRHQNx1 for an asynchronous reset; both flops give QN, so an
+  INV follows)
+- a status bit that sticks until cleared (AO21 as set or hold-and-not-clear,
+  an INV and a flop)
+- a constant for a new input (TIEHI, TIELO) and a buffer to restore drive
+  after a long new wire (BUFx2)
+
+Cluster
+-------
+
+One cluster covers each kind of change above at least once and the most
+common two-input gates twice. Its 16 cells stand in two abutted rows, about
+3.7 um wide, every cell RVT.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width (um)
+     - Used for
+   * - INVx1
+     - 2
+     - 0.162
+     - inverting an enable or a flop's QN
+   * - BUFx2
+     - 1
+     - 0.270
+     - drive after a long new wire
+   * - NAND2x1
+     - 2
+     - 0.324
+     - gating, compare trees
+   * - NOR2x1
+     - 1
+     - 0.324
+     - gating
+   * - AND2x2
+     - 1
+     - 0.324
+     - gating
+   * - NAND3x1
+     - 1
+     - 0.594
+     - compare trees, three-input enables
+   * - AO21x1
+     - 1
+     - 0.324
+     - sticky status bit
+   * - XNOR2x2
+     - 1
+     - 0.594
+     - compare bit
+   * - AOI22x1, AO22x1
+     - 1 each
+     - 0.540, 0.486
+     - mux leg, register enable
+   * - DFFHQNx1
+     - 1
+     - 1.080
+     - new register
+   * - DFFASRHQNx1
+     - 1
+     - 1.404
+     - new register with reset
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - 0.162
+     - the cluster's own ties, and constants for a fix
+
+A cluster takes 1.954 um2. Every input is tied by the cluster's own tie
+cells, the DFFASRHQNx1's set and reset high and every other input low, the
+flops' clocks and data included. Outputs stay open. The gates, the ties and
+the two tie nets are don't-touch, so that no repair or buffer removal takes
+them. The flops are not, because a don't-touch flop stops the clock tree
+builder; they sit on no clock and no scan net, and no repair step sizes a
+flop whose pins are all constant.
+
+Pitch
+-----
+
+A spare is useful only if the wire to it and back fits the timing of the
+path it joins. At SS a NAND2x1 loses 6.4 ps per fF of load, and M2 and M3
+carry about 0.17 fF per um, so 25 um of new wire costs a gate about 27 ps
+and its own RC adds 2 ps more. A fix that takes a spare 25 um away and comes
+back adds two such legs, about 60 ps, which is the worst setup slack of
+release 1.3 (+56.1 ps at FULL SS). Most paths have much more, and a fix on a
+tight path can take a nearer cluster. Every placed standard cell therefore
+has a spare of every kind within 25 um, Manhattan.
+
+Staggered points, 2p apart along a line with lines p apart and every second
+line offset by p, are the centres of diamonds of Manhattan radius p that
+tile the plane. The script lays such a lattice with p = 20 um over the core
+and moves each point to the nearest free slot on two neighbouring rows
+within 12 um, which keeps clusters off the notch, the macros and their
+halos, since rows stop there. Sample points every 2 um along every fourth
+row then find every place farther than 21 um from a cluster centre, and each
+gets a cluster at the nearest free slot. The 4 um between 21 and 25 um
+cover the cells' offsets inside a cluster (2 um at most) and the sampling
+step.
+
+The rows cover 23,440 um2, one lattice cluster per 2p2 = 800 um2. The
+lattice puts 45 clusters on rows, and the channels between the macros and
+the rows along their edges need 31 more, because a lattice point that falls
+on a macro is lost. The 76 clusters hold 1,216 cells and 148.5 um2, 2.0% of
+the standard-cell area, inside the 1% to 2.5% planned. The cell area goal
+of signoff/nrutx.toml rises from release 1.3's 7,350 um2 to 7,450 um2 to
+take them.
 
 Hold cells
 ==========
