@@ -85,24 +85,27 @@ on scan nets and that drive nothing afterwards are removed.
 SRAM clocks
 ===========
 
-The fakeram views ask 50 ps of hold on every input. Each SRAM has a leaf
-buffer of its own beside its clock pin. The tree stage drives it from the
-one of the eight tree nets nearest the pin that brings the SRAM clock
-nearest to the earliest clk_core register plus 5 ps, measured for each
-candidate, so that the skew measure, which counts register and SRAM clock
-pins, and the insertion delay do not grow.
+The fakeram views ask 50 ps of hold on every input, so the SRAMs are
+clocked early in the span of the registers' arrivals. Each SRAM has a
+buffer of its own (BUFx12) beside its clock pin. The tree stage drives it
+from the input net of one of the eight leaf buffers nearest the pin, the
+one that brings the SRAM clock nearest to the tenth percentile of the
+clk_core registers' arrivals, measured for each candidate. The SRAM clock
+thus comes from the level of the tree that clocks its neighbours, and the
+skew measure, which counts register and SRAM clock pins, stays that of the
+registers.
 
-This part did not work as planned. Near every SRAM but the slot 0 pair of
-the candidate store, the only tree nets are leaf outputs, so the SRAM clock
-comes one buffer after a leaf. The tree stage's estimate put those clocks
-inside the registers' spread, but once routed (run r16, FULL at SS) the
-registers span 263.7 to 302.2 ps and eleven SRAMs are clocked at 314.4 to
-331.9 ps, later than every register. They set the skew measure at 68.2 ps
-(release 1.2: 58.4 ps) and ask more hold at the SRAM inputs, not less. The
-SRAM input class still fell from 422 to 155 hold cells, because of the
-lower margin and the delay cells. Driving each SRAM's buffer from a leaf
-buffer's input net, beside the leaf buffer, would clock it with that leaf's
-registers; this was not tried in release 1.3.
+Two earlier plans failed. In release 1.3 the SRAM buffer hung on one of
+the nearest tree nets, which near most SRAMs are leaf outputs, so eleven
+SRAMs came one buffer after a leaf and later than every register (68.2 ps
+of skew at SS, run r16). With the buffer beside the leaf buffer instead
+(run r18), the four SRAMs 44 to 57 um from any leaf buffer came up to
+13 ps after the last register once routed: their long wire ran into the
+clock pin's 25 fF, which the tree's estimate undervalues. Beside the pin,
+the long wire loads only the buffer's input. In release 1.4 (run r19) the
+SRAM clocks arrive at 296.5 to 313.6 ps against the registers' 287.7 to
+325.8 ps (FULL, SS), the skew measure is 38.1 ps, and 6 hold cells sit at
+SRAM inputs (release 1.3: 155).
 
 Spare cells
 ===========
