@@ -16,11 +16,12 @@ puts "report_hold_cells: $::env(NRUTX_DB)"
 
 # HOLD CELLS BY NAME
 # repair_timing names its buffers hold<N>, the closure stage's SHIFT delay
-# buffers are nrutx_shift_hold_<N> and the push refusal ECO's are
-# push_refusal_hold_<N>.
+# buffers are nrutx_shift_hold_<N>, its delay cells at hold endpoints
+# nrutx_eco_hold_<N>, and the push refusal ECO's are push_refusal_hold_<N>.
 set patterns {
   repair_timing {^hold[0-9]+$}
   shift_closure {^nrutx_shift_hold_[0-9]+$}
+  closure_hold  {^nrutx_eco_hold_[0-9]+$}
   push_refusal  {^push_refusal_hold_[0-9]+$}
 }
 set hold [dict create]

@@ -192,7 +192,55 @@ if {"clock_leaves" in $steps} {
 
 if {"repair" in $steps} {
   repair_design_helper
-  repair_timing_helper
+  repair_timing_helper -setup
+
+  # HOLD AT THE LOADS
+  # repair_timing -hold puts its buffers at the driver, which cuts the far loads off a routed net
+  # whose parasitics this session still reads from the SPEF as they were. In r19 a hold buffer took
+  # 38 um of wire off a transposer flop's output, its other branch into bank a1's write data came
+  # 11 ps faster than this session saw, and sign-off's hold failed there by 3.4 ps at FF. Each
+  # endpoint under the margin at the fast corner therefore gets a delay cell at its own pin, which
+  # leaves every other load of the net as it was, unless its setup slack at SS cannot take it.
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set pads {BUFx2_ASAP7_75t_R 12.0 HB4xp67_ASAP7_75t_R 36.0}
+  set padded 0
+  for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach end [sta::find_timing_paths -path_delay min -scenes [sta::find_scene fast] \
+                   -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [$end pin]
+      set name [sta::get_full_name $pin]
+      if {[$end slack] * 1e12 < $margin && [string first / $name] > 0} {
+        lappend short $name [expr {$margin - [$end slack] * 1e12}]
+      }
+    }
+    if {$short eq {}} {
+      break
+    }
+    foreach {name need} $short {
+      set cell [lindex $pads end-1]
+      foreach {master reach} $pads {
+        if {$need <= $reach} {
+          set cell $master
+          break
+        }
+      }
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup ne "" && $setup < 150.0} {
+        puts [format "nrutx eco: %s short of hold by %.1f ps, left with %.0f ps of setup" $name $need $setup]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set box [$iterm getBBox]
+      insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins [get_pins $name] \
+        -buffer_name nrutx_eco_hold_$padded -net_name nrutx_eco_hold_${padded}_output
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      incr padded
+    }
+  }
+  puts "nrutx eco: $padded delay cells at hold endpoints"
 }
 
 # SHIFT HOLD
