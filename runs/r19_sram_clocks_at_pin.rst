@@ -107,8 +107,36 @@ its own cluster's tie nets and its outputs open, so no repair, buffer
 removal or resizing step moved, sized or used one. The floorplan check
 passes its nine spare rules on the placed database.
 
+Signoff
+-------
+
+A whole signoff run on r19's database (``signoff run signoff/nrutx.toml -j 6``)
+passed 28 checks and failed two:
+
+.. code-block:: text
+
+   FAIL  slack        60 of 63 items passed
+         fail hold/FULL/FF: -0.003353 ns (at least 0), u_ifft.u_transpose_out.out_word[111]$_SDFF_PN0_/QN to u_ifft.u_bank_a1.u_macro/wd_in[111]; 2 of 17327 endpoints miss
+   FAIL  rtl          6 of 7 items passed
+         fail random: 1 differences from the RTL in 64 random runs of 20000 cycles: u_txctl.slot_mask[0][1] in cycle 0
+
+The hold miss came from the closure stage. On the database before it, the
+flow's session gave that pin +8.09 ps at FF. The stage's repair_timing put
+a hold buffer (hold7777) at the transposer flop's output for another load
+38 um away, so the flop's output net lost most of its wire. The session
+still read that net's parasitics from the SPEF as they were, and saw the
+branch into bank a1 at +6.8 ps; once routed and extracted it was 11.4 ps
+faster. Locking every cell that the edits left alone did not change it,
+which ruled out placement. The closure stage now repairs setup with
+repair_timing and hold with a delay cell at each endpoint's own pin
+(commit 7728456), which leaves the other loads of a net as routed.
+
+The rtl miss is the one in signoff/pending. The final netlist is proved
+equal to the synthesized one, which equals release 1.3's apart from source
+paths. The same check with another draw (``--seed 1``) failed on r18's
+database, which had passed with the first draw, and passed on release 1.3's.
+
 What went unchecked
 -------------------
 
-* The hold gap on r19's database is measured on the release run's database
-  (run r20), which the flow makes identical.
+* The hold gap is measured on the release run's database (run r20).

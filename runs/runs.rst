@@ -191,3 +191,36 @@ Runs
      - 47,837
      - 7,240 cells, 1,293 hold cells
      - r16_release_1_3.rst
+   * - r17
+     - e1e05d4 (release 1.3's database from r16)
+     - analysis only: signoff's crossing search on release 1.2 and 1.3, scratch copies, the flow/signoff hold gap on release 1.3's database
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 47,837
+     - hold gap 3.08 ps
+     - r17_crossing_search.rst
+   * - r18
+     - efd65d0, 9f37051 (flow)
+     - whole flow from synthesis, closure stage, views, own checks, partial signoff runs: SRAM span missed in report_physical, tie net names refused by signoff's netlist reader
+     - signoff +0.0492
+     - 0
+     - signoff +0.0027
+     - 0
+     - 0
+     - 48,931
+     - 7,369 cells, 1,139 hold cells
+     - r18_spares_first_build.rst
+   * - r19
+     - c9c581c (flow)
+     - tree stage to views, own checks, whole signoff run: 28 pass, slack fails (hold -3.4 ps at FF on two SRAM data pins), rtl fails (random runs)
+     - signoff +0.0502
+     - 0
+     - signoff -0.0034
+     - 0
+     - 0
+     - 48,772
+     - 7,354 cells, 977 hold cells
+     - r19_sram_clocks_at_pin.rst
