@@ -37,8 +37,8 @@ The L runs through (0, 0), (244.600, 0), (244.600, 117.408), (158.990,
 117.408), (158.990, 195.680) and (0, 195.680). The notch's inner corner is
 at (158.990, 117.408). The synthesized cells and macros fill the L to
 54.0%. After the clock tree, hold repair and the ECO stage, the final
-database of run r16 (release 1.3) fills it to 54.3% (7,240 um2 of cells,
-15,098 um2 of macros).
+database of run r20 (release 1.4) fills it to 54.5% (7,353 um2 of cells,
+the spare clusters' 148 um2 among them, and 15,098 um2 of macros).
 
 The notch holds nothing of the block: no rows, no cells, no power grid and
 no routing. The block's database obstructs it on M1 to M9, and the LEF cuts
@@ -568,15 +568,15 @@ tied, so the change must list the spares that it takes.
 Hand-off views
 ==============
 
-The views are release 1.3's. ``make views`` writes every view into
-``build/views`` from the final database. The text views (LEF, pin order and
-Liberty) are also kept in the repository under ``views/``, and signoff's
-rebuilt check compares them with every rebuild. ``make check-views`` checks
+The views are release 1.4's. ``make views`` writes every view into
+``build/views`` from the final database. The text views (LEF, pin order,
+Liberty and the spare list) are also kept in the repository under
+``views/``, and signoff's rebuilt check compares them with every rebuild. ``make check-views`` checks
 that every signal pin of each Liberty view has a timing arc, or a reason in
 ``scripts/check_views_arcs`` why it has none. The LEF and the pin order are
-byte for byte those of releases 1.1 and 1.2, so release 1.3 drops in for
+byte for byte those of releases 1.1 to 1.3, so release 1.4 drops in for
 them. The Liberty views changed with the new clock tree and hold repair
-(run r16). Synthesis keeps only the path inside the checkout in the names
+(runs r16 and r20). Synthesis keeps only the path inside the checkout in the names
 that Yosys takes from an RTL function's source file, so two checkouts write
 the same netlist and DEF, and the same SPEF but for its date line.
 
@@ -642,6 +642,11 @@ the same netlist and DEF, and the same SPEF but for its date line.
        that no register reads or drives: s_axi_araddr[1:0] and
        s_axi_awaddr[1:0] (word addresses), s_axi_bresp[0] and
        s_axi_rresp[1:0] (constant)
+   * - Spare list
+     - nrutx_spares.txt
+     - every spare cell by instance, master, cluster, kind, lower-left
+       corner and orientation, generated from the final database
+     - the tie nets, which follow from the names (see Spare cells)
    * - Pin order
      - nrutx_pin_order.txt, nrutx_notch_pins.txt
      - every signal pin by edge with its centre and layer, and the ``lbt_``
