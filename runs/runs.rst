@@ -224,3 +224,14 @@ Runs
      - 48,772
      - 7,354 cells, 977 hold cells
      - r19_sram_clocks_at_pin.rst
+   * - r20
+     - 3fc782e (synthesis to finish), 266a0c0 (closure stage, views, signoff), clean clone, empty build
+     - whole flow, closure stage, views, own checks, whole signoff run: SIGNOFF OPEN, 28 pass, rtl open (random runs), goals met (release 1.4)
+     - signoff +0.0501
+     - 0
+     - signoff +0.0041
+     - 0
+     - 0
+     - 48,789
+     - 7,353 cells, 994 hold cells, 1,216 spares
+     - r20_release_1_4.rst
