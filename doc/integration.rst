@@ -278,15 +278,16 @@ clk_pll and clk_sr clock only the clock switch's own flops, and no port is
 timed against them. Every port register sits within 19 ps of its clock's
 mean arrival in run r16 (signoff's port skew).
 
-The project's own report on run r16 gives clk_core's skew as 68.2 ps at SS
-and 51.3 ps at FF in both modes (limit 80 ps), over the registers and the 13
-SRAM clock pins. The registers alone span 263.7 to 302.2 ps at SS from
-clk_pll; eleven of the SRAMs are clocked 12 to 30 ps after the latest
-register, and they set the spread. At SS the insertion to clk_core's sinks
-ranges from 263.7 to 331.9 ps from clk_pll and from 261.6 to 329.8 ps from
-clk_sr (limit 350 ps). To clk_cfg's registers it reaches 311.4 ps from
-clk_pll and 309.3 ps from clk_sr (limit 420 ps). The clock slew at the
-register pins is 49.2 ps at TT at worst (limit 60 ps).
+The project's own report on run r20 (release 1.4) gives clk_core's skew as
+38.1 ps at SS and 36.0 ps at FF in both modes (limit 80 ps), over the
+registers and the 13 SRAM clock pins. The registers span 287.7 to 325.8 ps
+at SS from clk_pll, and the SRAM clocks arrive inside that span, at 296.6 to
+313.6 ps. At SS the insertion to clk_core's sinks reaches 325.8 ps from
+clk_pll and 323.6 ps from clk_sr (limit 350 ps). To clk_cfg's registers it
+reaches 312.4 ps from clk_pll and 310.3 ps from clk_sr (limit 420 ps). The
+clock slew at the register pins is 48.2 ps at TT at worst (limit 60 ps). The
+mean arrivals in the table above are release 1.3's (run r16); those of
+release 1.4 are in runs/r20/figures_release_1_3_vs_1_4.rst.
 
 Mode switch
 ===========
