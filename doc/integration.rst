@@ -284,7 +284,7 @@ registers and the 13 SRAM clock pins. The registers span 287.7 to 325.8 ps
 at SS from clk_pll, and the SRAM clocks arrive inside that span, at 296.6 to
 313.6 ps. At SS the insertion to clk_core's sinks reaches 325.8 ps from
 clk_pll and 323.6 ps from clk_sr (limit 350 ps). To clk_cfg's registers it
-reaches 312.4 ps from clk_pll and 310.3 ps from clk_sr (limit 420 ps). The
+reaches 312.4 ps from clk_pll and 310.1 ps from clk_sr (limit 420 ps). The
 clock slew at the register pins is 48.2 ps at TT at worst (limit 60 ps). The
 mean arrivals in the table above are release 1.3's (run r16); those of
 release 1.4 are in runs/r20/figures_release_1_3_vs_1_4.rst.
