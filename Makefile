@@ -11,11 +11,11 @@ PLACED_ODB   := $(NRUTX_RESULT_DIR)/3_place.odb
 
 .PHONY: test unit rtl-checks ci-bench ci-flow early model cases signoff own-checks own-tests check-views test-check-views \
   check-latency check-reset check-modeswitch check-scan report-physical report-physical-final report-paths \
-  report-hold-cells report-spares
+  report-hold-cells report-spares test-flop-copies
 
 # CI
 # The flow comes first because it is the longest chain, and under make -j the other checks run beside it.
-test: ci-flow ci-bench rtl-checks unit model check-views test-check-views
+test: ci-flow ci-bench rtl-checks unit model check-views test-check-views test-flop-copies
 
 unit:
 	set -e; for script in tests/unit/*/run.sh; do sh $$script; done
@@ -38,6 +38,11 @@ check-views:
 
 test-check-views:
 	tests/own/test_views_arcs.sh views
+
+# The synthesis merge of flip-flop copies (flow/synth_flop_copies.tcl) on a small design, and its
+# stops on two broken inputs.
+test-flop-copies:
+	tests/flow/flop_copies/run.sh
 
 # REFERENCE MODEL
 model:

@@ -42,6 +42,9 @@ export SYNTH_ARGS      = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
 # Function names lose the checkout path as soon as the sources are read (flow/synth_names.tcl).
 export SYNTH_CANONICALIZE_TCL = $(NRUTX_FLOW)/synth_names.tcl
+# The stock script runs inside flow/synth.tcl, which then merges the flip-flop copies that the
+# memory pass leaves without an RTL name into their named twins.
+export SYNTH_SCRIPT    = $(NRUTX_FLOW)/synth.tcl
 
 # CORNERS
 # The fakeram views are typical only, so both corners read the same file.
@@ -88,6 +91,7 @@ NRUTX_RESULTS      = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 NRUTX_LOGS         = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 NRUTX_CONSTRAINTS  = $(SDC_FILE) $(NRUTX_ROOT)/constraints/nrutx_common.tcl /opt/signoff/sdc.tcl
 $(NRUTX_RESULTS)/1_1_yosys_canonicalize.rtlil: $(NRUTX_FLOW)/config.mk $(NRUTX_FLOW)/synth_names.tcl $(NRUTX_CONSTRAINTS)
+$(NRUTX_RESULTS)/1_2_yosys.v: $(NRUTX_FLOW)/synth.tcl $(NRUTX_FLOW)/synth_flop_copies.tcl
 $(NRUTX_RESULTS)/2_1_floorplan.odb: $(NRUTX_FLOW)/floorplan_size.tcl $(NRUTX_FLOW)/floorplan.tcl \
   $(NRUTX_FLOW)/geometry.tcl $(NRUTX_FLOW)/pins.tcl $(NRUTX_FLOW)/scan_swap.tcl $(NRUTX_FLOW)/config.mk \
   $(NRUTX_FLOW)/backend.mk
