@@ -3,10 +3,38 @@ nrutx implementation notes
 ===========================
 
 These notes give the reasons behind the implementation choices of
-releases 1.3 and 1.4: where the scan chains run, how much margin the flow's
-hold repair keeps, which cells it may use, where the SRAMs take their clock
-and how the spare cells for metal-only changes are laid out. The settings
-are in flow/backend.mk, flow/backend/cts_post.tcl and flow/spares.tcl.
+releases 1.3 to 1.4.1: where the scan chains run, how much margin the flow's
+hold repair keeps, which cells it may use, where the SRAMs take their clock,
+how the spare cells for metal-only changes are laid out and why synthesis
+leaves one flip-flop for each register. The settings are in flow/backend.mk,
+flow/backend/cts_post.tcl, flow/spares.tcl and flow/synth_flop_copies.tcl.
+
+One flip-flop for each register
+===============================
+
+Release 1.4.1 changes synthesis only, so that every register of the RTL is
+one flip-flop of the netlist, under its RTL name. Yosys' memory pass takes
+the address register of a small array that the RTL reads with a registered
+index into the array's read port, and the memory map then builds that
+port's address register again as a flip-flop of its own, beside the
+register that the RTL names and that the rest of the logic still reads. The
+copy has the same D net and clock, so from any state in which the two agree
+they agree for ever; but nothing in the netlist makes them agree before the
+first clock edge under reset, and the RTL has no such state. In the
+transmit controller five registers are read so: oldest, event_read[0..2]
+and sel_grant (grant_size[sel_grant] and the other grant fields,
+event_entry[event_read]). Releases 1.1 to 1.4 carried the five copies as
+flip-flops _84406_ to _84410_.
+
+flow/synth.tcl runs the stock ORFS synthesis and then merges each
+flip-flop without an RTL name into the named flip-flop of equal type, D
+and clock, keeping the name (flow/synth_flop_copies.tcl); the netlist
+falls from 7,960 to 7,955 flip-flops and is proved equal to the one before
+by signoff's equiv check (run r21). Flip-flops that share a D net but all
+carry RTL names are separate registers and stay: one group of 38 bits of
+the IFFT's complex multipliers (partial_a, partial_b and one vector_im bit)
+whose D synthesis ties low, since the RTL never sets them. A copy with no named twin, or with several, stops synthesis
+(tests/flow/flop_copies fails on both). The RTL is unchanged.
 
 Hold margin
 ===========

@@ -37,7 +37,7 @@ The L runs through (0, 0), (244.600, 0), (244.600, 117.408), (158.990,
 117.408), (158.990, 195.680) and (0, 195.680). The notch's inner corner is
 at (158.990, 117.408). The synthesized cells and macros fill the L to
 54.0%. After the clock tree, hold repair and the ECO stage, the final
-database of run r20 (release 1.4) fills it to 54.5% (7,353 um2 of cells,
+database of run r21 (release 1.4.1) fills it to 54.5% (7,343 um2 of cells,
 the spare clusters' 148 um2 among them, and 15,098 um2 of macros).
 
 The notch holds nothing of the block: no rows, no cells, no power grid and
@@ -201,10 +201,11 @@ Clock latency
 Port budgets count from the mean clock arrival at the block's registers.
 A neighbour on the same clock should therefore clock its port registers at
 about the arrival below, or the budgets shift by the difference. The table
-gives the mean arrival from the pin at the registers of each clock, as
-sign-off measured it on run r16 (release 1.3) with extracted parasitics.
+gives the mean arrival from the pin at the port registers of each clock, as
+sign-off measured it on run r21 (release 1.4.1) with extracted parasitics;
+the clk_pll and clk_sr rows are run r16's.
 
-.. list-table:: Mean clock arrival at the registers, run r16 (ps)
+.. list-table:: Mean clock arrival at the registers, run r21 (ps)
    :header-rows: 1
 
    * - Clock
@@ -216,51 +217,51 @@ sign-off measured it on run r16 (release 1.3) with extracted parasitics.
    * - clk_core
      - FULL
      - clk_pll
-     - 274.9
-     - 213.6
-     - 180.3
+     - 277.3
+     - 215.6
+     - 182.1
    * - clk_core
      - ECO
      - clk_sr
-     - 273.1
-     - 212.1
-     - 178.9
+     - 275.4
+     - 214.0
+     - 180.7
    * - clk_core
      - SHIFT
      - clk_scan
-     - 275.4
-     - 214.2
-     - 180.7
+     - 277.3
+     - 215.9
+     - 182.3
    * - clk_cfg
      - FULL
      - clk_pll
-     - 297.7
-     - 225.8
-     - 185.8
+     - 305.5
+     - 230.5
+     - 188.8
    * - clk_cfg
      - ECO
      - clk_sr
-     - 295.8
-     - 224.3
-     - 184.4
+     - 303.6
+     - 228.9
+     - 187.5
    * - clk_cfg
      - SHIFT
      - clk_scan
-     - 298.1
-     - 226.4
-     - 186.2
+     - 305.5
+     - 230.7
+     - 189.0
    * - clk_dfe
      - FULL and ECO
      - clk_dfe
-     - 88.3
-     - 67.5
-     - 56.2
+     - 84.8
+     - 65.3
+     - 54.6
    * - clk_scan (DFE side)
      - SHIFT
      - clk_scan
-     - 311.1
-     - 228.8
-     - 180.9
+     - 301.4
+     - 222.3
+     - 176.4
    * - clk_pll
      - every mode
      - clk_pll
@@ -275,19 +276,19 @@ sign-off measured it on run r16 (release 1.3) with extracted parasitics.
      - 32.5
 
 clk_pll and clk_sr clock only the clock switch's own flops, and no port is
-timed against them. Every port register sits within 19 ps of its clock's
-mean arrival in run r16 (signoff's port skew).
+timed against them. Every port register sits within 23 ps of its clock's
+mean arrival in run r21 (signoff's port skew).
 
-The project's own report on run r20 (release 1.4) gives clk_core's skew as
-38.1 ps at SS and 36.0 ps at FF in both modes (limit 80 ps), over the
-registers and the 13 SRAM clock pins. The registers span 287.7 to 325.8 ps
-at SS from clk_pll, and the SRAM clocks arrive inside that span, at 296.6 to
-313.6 ps. At SS the insertion to clk_core's sinks reaches 325.8 ps from
-clk_pll and 323.6 ps from clk_sr (limit 350 ps). To clk_cfg's registers it
-reaches 312.4 ps from clk_pll and 310.1 ps from clk_sr (limit 420 ps). The
-clock slew at the register pins is 48.2 ps at TT at worst (limit 60 ps). The
-mean arrivals in the table above are release 1.3's (run r16); those of
-release 1.4 are in runs/r20/figures_release_1_3_vs_1_4.rst.
+The project's own report on run r21 (release 1.4.1) gives clk_core's skew
+as 42.8 ps at SS and 42.4 ps at FF in both modes (limit 80 ps, target 60 ps
+at SS), over the registers and the 13 SRAM clock pins. The registers span
+264.3 to 307.1 ps at SS from clk_pll, and the SRAM clocks arrive inside that
+span, at 272.8 to 299.6 ps. At SS the insertion to clk_core's sinks reaches
+307.1 ps from clk_pll and 304.9 ps from clk_sr (limit 350 ps). To clk_cfg's
+registers it reaches 319.3 ps from clk_pll and 317.0 ps from clk_sr (limit
+420 ps). The clock slew at the register pins is 52.3 ps at TT at worst
+(limit 60 ps). Release 1.4's figures (run r20) are in
+runs/r20/figures_release_1_3_vs_1_4.rst.
 
 Mode switch
 ===========
@@ -569,15 +570,15 @@ tied, so the change must list the spares that it takes.
 Hand-off views
 ==============
 
-The views are release 1.4's. ``make views`` writes every view into
+The views are release 1.4.1's. ``make views`` writes every view into
 ``build/views`` from the final database. The text views (LEF, pin order,
 Liberty and the spare list) are also kept in the repository under
 ``views/``, and signoff's rebuilt check compares them with every rebuild. ``make check-views`` checks
 that every signal pin of each Liberty view has a timing arc, or a reason in
 ``scripts/check_views_arcs`` why it has none. The LEF and the pin order are
-byte for byte those of releases 1.1 to 1.3, so release 1.4 drops in for
+byte for byte those of releases 1.1 to 1.4, so release 1.4.1 drops in for
 them. The Liberty views changed with the new clock tree and hold repair
-(runs r16 and r20). Synthesis keeps only the path inside the checkout in the names
+(runs r16, r20 and r21). Synthesis keeps only the path inside the checkout in the names
 that Yosys takes from an RTL function's source file, so two checkouts write
 the same netlist and DEF, and the same SPEF but for its date line.
 

@@ -235,3 +235,14 @@ Runs
      - 48,789
      - 7,353 cells, 994 hold cells, 1,216 spares
      - r20_release_1_4.rst
+   * - r21
+     - 7e3950a (synthesis to views), bbc4908 (Liberty views, signoff), clean clone, empty build
+     - whole flow, closure stage, views, own checks, whole signoff run: SIGNOFF PASS, 29 pass, rtl passes draws 0 to 7 (release 1.4.1)
+     - signoff +0.0543
+     - 0
+     - signoff +0.0041
+     - 0
+     - 0
+     - 48,694
+     - 7,343 cells, 934 hold cells, 1,216 spares
+     - r21_release_1_4_1.rst
