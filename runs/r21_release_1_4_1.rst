@@ -197,9 +197,12 @@ Figures against release 1.4
 
 figures_release_1_4_vs_1_4_1.rst holds every signoff figure of release 1.4
 and r21 side by side (scripts/compare_figures.py). Release 1.4's column
-comes from a signoff run on the rebuilt release 1.4 database, since run
-r20's report.json is not kept. Setup at FULL SS rose from +50.1 to +54.3
-ps. The figures that got worse:
+comes from a whole signoff run on the rebuilt release 1.4 database, since
+run r20's report.json is not kept. Its figures equal r20's (setup +50.088
+ps, hold +4.148 ps, 7,352.7 um2, 118.995 mW, 294,131 um of wire); its
+verdict reads FAIL because that checkout had not built the views (rebuilt)
+and rtl was open as in r20. Setup at FULL SS rose from +50.1 to +54.3 ps.
+The figures that got worse:
 
 * Skew rose from 38.1 to 42.8 ps at SS (target 60): the tree was built
   again for the new netlist, and its registers spread over 264.3 to 307.1
@@ -208,6 +211,11 @@ ps. The figures that got worse:
   420), while insertion from clk_pll fell from 325.8 to 307.1 ps.
 * The hold gap rose from 2.53 to 3.21 ps, still under the 4 ps margin.
 * Hold cells on strings to a scan input rose from 5 to 8 (bound 1,000).
+* Static IR drop rose from 1.45% to 1.76% (limit 3%), on VSS at
+  clkbuf_4_12_0_clk_core_regs (12.3 mV); VDD reads 1.36%.
+* Clock slew at TT rose from 48.2 to 52.3 ps (limit 60), signoff's port
+  skew from 18.6 to 22.5 ps (limit 50) and its clock skew from 42.3 to 45.6
+  ps.
 
 The crossing search, tried again
 --------------------------------
