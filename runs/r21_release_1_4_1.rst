@@ -92,12 +92,36 @@ sizes follow the netlist (release 1.4's: 6,662 inputs and 637,064 values;
 the synthesized netlist's: 6,654 and 617,962). A different netlist takes
 other start values and other stimuli from the same draw. A draw fails only
 where, in one of its 64 runs, a copy starts unlike its twin and the state
-assigns a slot at the first edge. Release 1.4's database fails 3 of the
-draws 0 to 7 (0, 1 and 5). At that rate four passing draws come about once
-in seven tries ((5/8)^4 = 0.15), so the four passes of release 1.3's
-database (runs r19 and r20) do not show that its netlist lacked the cause;
-its synthesized netlist shows that it has it.
-Release 1.3's database was not replayed in this session (see below).
+assigns a slot at the first edge.
+
+Release 1.3's final database was built again from a clean checkout of
+1810078 (47,837 cells, 7,239.8 um2, as run r16's) and checked with the
+draws 0 to 7 (replay_release_1_3_draw0..3.txt, rtl_draws.txt). Its random
+stream is drawn over 637,142 values, against release 1.4's 637,064:
+
+.. list-table:: The rtl check's draws 0 to 7 by database
+   :header-rows: 1
+
+   * - Database
+     - Draws that fail (cycle 0, u_txctl.slot_mask)
+     - Draws that pass
+   * - Release 1.3 (1810078, as r16)
+     - 4 ([2][1]), 5 ([1][1]), 7 ([2][1])
+     - 0, 1, 2, 3, 6
+   * - Release 1.4 (c71731d, as r20)
+     - 0 ([0][1]), 1 ([0][1]), 5 ([2][1])
+     - 2, 3, 4, 6, 7
+   * - Release 1.4.1 (r21)
+     - none
+     - 0 to 7
+
+In release 1.3's draws 0 to 3 each copy starts unlike its twin in 25 to 38
+of the 64 runs, as in release 1.4's, but no compare point differs in them:
+in none of those runs does the random state make the difference reach a
+next state at the first edge. Release 1.3's SIGNOFF PASS (run r16,
+draw 0) therefore came from the draw, not from a netlist without the cause:
+with the draws 4, 5 and 7 its signed-off database fails the rtl check in
+the same way as release 1.4's.
 
 The fix: one flip-flop for each register
 ----------------------------------------
@@ -230,12 +254,12 @@ crossing_search, and scripts/check_sr_select.tcl passed in every mode.
 What failed or went unchecked
 -----------------------------
 
-* Release 1.3's final database was being built again for a replay of its
-  draws when this record was written; the comparison above rests on its
-  synthesized netlist and on release 1.4's draws, not on a replay of
-  release 1.3's own runs.
-* Draw 5 of release 1.4 (slot_mask[2][1]) was not replayed; it is taken as
-  the same cause because it is the same register array's next state in
-  cycle 0.
+* Release 1.4's draw 5 and release 1.3's draws 4, 5 and 7 were run, not
+  replayed; they are taken as the same cause because they are the same
+  register array's next state in cycle 0, and none of them fails on
+  release 1.4.1's database.
+* Release 1.3 stays in the release table as signed off by run r16 at draw
+  0; this record shows that its netlist fails the rtl check at other draws,
+  and release 1.4.1 replaces it.
 * The rtl check still settles 48 compare points in u_ifft by random cycles
   rather than by proof (its note).
