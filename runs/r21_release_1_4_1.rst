@@ -263,3 +263,8 @@ What failed or went unchecked
   and release 1.4.1 replaces it.
 * The rtl check still settles 48 compare points in u_ifft by random cycles
   rather than by proof (its note).
+* The closure stage left 15 hold endpoints short of its 4 ps aim, up to 3.3
+  ps short (release 1.4: none). They are skipped because they have under
+  150 ps of setup. All are scan_en into a flop's SE pin, which only the
+  flow's SDC times (flow hold WNS +0.6 ps); every signoff mode holds scan_en
+  constant.
