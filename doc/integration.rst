@@ -202,8 +202,7 @@ Port budgets count from the mean clock arrival at the block's registers.
 A neighbour on the same clock should therefore clock its port registers at
 about the arrival below, or the budgets shift by the difference. The table
 gives the mean arrival from the pin at the port registers of each clock, as
-sign-off measured it on run r21 (release 1.4.1) with extracted parasitics;
-the clk_pll and clk_sr rows are run r16's.
+sign-off measured it on run r21 (release 1.4.1) with extracted parasitics.
 
 .. list-table:: Mean clock arrival at the registers, run r21 (ps)
    :header-rows: 1
@@ -265,15 +264,15 @@ the clk_pll and clk_sr rows are run r16's.
    * - clk_pll
      - every mode
      - clk_pll
-     - 56.2
-     - 42.0
-     - 33.8
+     - 53.9
+     - 39.6
+     - 31.5
    * - clk_sr
      - every mode
      - clk_sr
-     - 57.3
-     - 41.6
-     - 32.5
+     - 51.8
+     - 37.4
+     - 29.1
 
 clk_pll and clk_sr clock only the clock switch's own flops, and no port is
 timed against them. Every port register sits within 23 ps of its clock's
@@ -452,32 +451,28 @@ Test mode
   underflows, because the block cannot compute samples fast enough at
   100 MHz.
 
-The chains of run r16 hold 7,916 flops. The scan shift check passed a
-pattern through each of them on the run's final database.
+The chains of run r21 (release 1.4.1) hold 7,911 flops. The scan shift
+check passed a pattern through each of them on the run's final database.
 
-.. list-table:: Scan chains, run r16
+.. list-table:: Scan chains, run r21
    :header-rows: 1
 
    * - Chain
      - Flops (shift length)
      - Lockup latches
      - scan_out against scan_in
-   * - 0, 4, 6
+   * - 0
+     - 988
+     - none
+     - not inverted
+   * - 1, 3, 4, 6, 7
      - 989
      - none
      - inverted
-   * - 1, 3, 7
-     - 990
-     - none
-     - not inverted
-   * - 2
+   * - 2, 5
      - 989
      - 2
      - inverted
-   * - 5
-     - 990
-     - 2
-     - not inverted
 
 Power and IR drop
 =================
@@ -497,7 +492,7 @@ pins with ideal supplies there, at TT (0.7 V), with the power of the
 testbench's sustained FULL workload and 5 mW for each of the 13 SRAM
 macros.
 
-.. list-table:: Static IR drop, run r16 (the same as run r11)
+.. list-table:: Static IR drop, run r21
    :header-rows: 1
 
    * - Rail
@@ -511,12 +506,12 @@ macros.
      - 3%
      - twiddle macro u_ifft.u_twiddle.u_rom2 at (61.68, 173.57)
    * - VSS
-     - 10.2 mV
-     - 1.45%
+     - 12.3 mV
+     - 1.76%
      - 3%
-     - the same macro, at (61.68, 173.18)
+     - clock buffer clkbuf_4_12_0_clk_core_regs at (76.57, 109.62)
 
-The block draws 119.0 mW at TT in that workload (run r16), 101.6 mW of it
+The block draws 119.0 mW at TT in that workload (run r21), 101.6 mW of it
 in the SRAM macros. The macros' power comes from their typical-only views,
 so the power and the drop are estimates.
 

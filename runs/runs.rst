@@ -246,3 +246,15 @@ Runs
      - 48,694
      - 7,343 cells, 934 hold cells, 1,216 spares
      - r21_release_1_4_1.rst
+
+runs/signoff.csv keeps the rows of the sign-off configurations that still
+run, and each ``--record`` run replaces its own configuration's rows. The
+push refusal configuration (nrutx_push_refusal, release 1.2) was retired
+with release 1.3 at commit 3055d14, so its rows are no longer in the file.
+Run r13 signed off nrutx (release 1.1) and nrutx_push_refusal (release
+1.2). The figures of both are kept in runs/r13/signoff_verdicts.txt (the
+figures line under each verdict), with the record in
+runs/r13_push_refusal.rst and the own checks on release 1.2 in
+runs/r13/own_checks_push_refusal.txt. The rows themselves are in
+runs/signoff.csv as commit 242d8c6 wrote them (``git show
+242d8c6:runs/signoff.csv``).

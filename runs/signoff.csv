@@ -14,18 +14,3 @@ nrutx,setup_slack_ns,0.054299
 nrutx,synth_cells,47717
 nrutx,timed_endpoints,52319
 nrutx,wire_length_um,291132
-nrutx_push_refusal,bench_eco_symbol_cycles,8551
-nrutx_push_refusal,bench_symbol_cycles,18852
-nrutx_push_refusal,cell_area_um2,7620.97
-nrutx_push_refusal,core_area_um2,46861.9
-nrutx_push_refusal,die_area_um2,47863.3
-nrutx_push_refusal,excepted_endpoints,370
-nrutx_push_refusal,exceptions,48
-nrutx_push_refusal,hold_slack_ns,0.013745
-nrutx_push_refusal,max_delays_ns,1
-nrutx_push_refusal,period_ns,1
-nrutx_push_refusal,power_mw,119.305
-nrutx_push_refusal,setup_slack_ns,0.069782
-nrutx_push_refusal,synth_cells,47722
-nrutx_push_refusal,timed_endpoints,52349
-nrutx_push_refusal,wire_length_um,298041
