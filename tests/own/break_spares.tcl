@@ -1,4 +1,4 @@
-# Usage: NRUTX_DB=FILE NRUTX_BROKEN_DB=FILE NRUTX_BREAK=xnor2|tie|load|clock|moved|touch|supply|share|none [NRUTX_NEAR=CELL] openroad -exit tests/own/break_spares.tcl
+# Usage: NRUTX_DB=FILE NRUTX_BROKEN_DB=FILE NRUTX_BREAK=xnor2|tie|load|clock|moved|touch|supply|share|none|rewired [NRUTX_NEAR=CELL] openroad -exit tests/own/break_spares.tcl
 read_db $::env(NRUTX_DB)
 set block [ord::get_db_block]
 
@@ -47,7 +47,7 @@ proc remove_clusters {keep} {
   set block [ord::get_db_block]
   set removed 0
   foreach net [$block getNets] {
-    if {[regexp {^spare_([0-9]+)_tie(lo|hi)$} [$net getName] -> number] && ![{*}$keep [scan $number %d]]} {
+    if {[regexp {^spare_([0-9]+)_(low|high)$} [$net getName] -> number] && ![{*}$keep [scan $number %d]]} {
       $net setDoNotTouch 0
     }
   }
@@ -59,7 +59,7 @@ proc remove_clusters {keep} {
     }
   }
   foreach net [$block getNets] {
-    if {[regexp {^spare_[0-9]+_tie(lo|hi)$} [$net getName]] && [llength [$net getITerms]] == 0} {
+    if {[regexp {^spare_[0-9]+_(low|high)$} [$net getName]] && [llength [$net getITerms]] == 0} {
       odb::dbNet_destroy $net
     }
   }
@@ -168,6 +168,45 @@ switch $::env(NRUTX_BREAK) {
   }
   none {
     puts "break_spares: [remove_clusters none] spares removed"
+  }
+  rewired {
+    # Both inverters of cluster 10 go in series before an input of the nearest free gate, as an
+    # ECO would use them. The pair keeps the function, so the copy stays a working design.
+    set first [spare spare_10_inv_0]
+    set second [spare spare_10_inv_1]
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {![string match spare_* [$inst getName]] && ![$inst isDoNotTouch] \
+        && [regexp {^(NAND|NOR|AND|OR|AOI|OAI)[0-9]} [[$inst getMaster] getName]]} {
+        lappend gates $inst
+      }
+    }
+    set gate [lindex [nearest $first $gates] 0]
+    set pin NULL
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        set pin $iterm
+        break
+      }
+    }
+    if {$pin eq "NULL"} {
+      error "[$gate getName] has no free signal input"
+    }
+    set inverted [odb::dbNet_create $block break_spares_inverted]
+    set restored [odb::dbNet_create $block break_spares_restored]
+    set tie [[$first findITerm A] getNet]
+    guard 0 $first $second $tie
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $net
+    [$first findITerm Y] connect $inverted
+    [$second findITerm A] disconnect
+    [$second findITerm A] connect $inverted
+    [$second findITerm Y] connect $restored
+    $pin disconnect
+    $pin connect $restored
+    guard 1 $first $second $tie
+    puts "break_spares: spare_10_inv_0 and spare_10_inv_1 in series from [$net getName] to [$gate getName]/[[$pin getMTerm] getName]"
   }
   default {
     error "unknown NRUTX_BREAK $::env(NRUTX_BREAK)"
