@@ -4,9 +4,11 @@ nrutx interface
 
 This document gives everything that is seen at the ports and registers of
 nrutx, fully enough to verify the block from. The function behind it is in
-the *nrutx specification*. It describes release 1.2, which is release 1.1
-with the push refusal ECO. The rows that the ECO changed are listed under
-the register table and under the table of where requests meet.
+the *nrutx specification*. It describes release 1.5, which is release
+1.4.1 with the symbols refusal ECO. Releases 1.3 to 1.4.1 have the ports and
+registers of release 1.2, which is release 1.1 with the push refusal ECO.
+The rows that each ECO changed are listed under the register table and
+under the table of where requests meet.
 
 Ports
 =====
@@ -311,9 +313,10 @@ pushed grant.
      - GRANT_CFG
      - RW
      - 0 SIZE (0 = 2,048, 1 = 1,024), 8:4 INTERLACES, 15:12 SYMBOLS
-       (transmission length 1 to 14; 0 is taken as 1 and 15 as 14), 20:16
-       SLOT (slot number 0 to 19; 20 to 31 are reserved, and a push is
-       refused while SLOT holds one of them)
+       (transmission length 1 to 14; 0 and 15 are reserved, and a push is
+       refused while SYMBOLS holds one of them), 20:16 SLOT (slot number 0
+       to 19; 20 to 31 are reserved, and a push is refused while SLOT
+       holds one of them)
      - 0
    * - 0x014
      - CAND_SYM
@@ -347,8 +350,9 @@ pushed grant.
      - WO
      - a write pushes the set-up. The push is refused while two grants are
        held (STATUS.GRANT_COUNT = 2), while GRANT_CFG or CAND_SYM holds a
-       reserved value, and when a strobe is clear. A refused push is
-       answered SLVERR, pushes nothing and sets FLAGS.PUSH_REFUSED
+       reserved value (SYMBOLS 0 or 15, SLOT 20 to 31, a start symbol of
+       14 or 15), and when a strobe is clear. A refused push is answered
+       SLVERR, pushes nothing and sets FLAGS.PUSH_REFUSED
      - none
    * - 0x030
      - DECISIONS
@@ -385,7 +389,9 @@ set-up registers are reset by s_axi_aresetn.
 The reserved values are judged on GRANT_CFG and CAND_SYM as they stand when
 the push is taken, so a set-up write whose response has come back always
 counts. PUSH_REFUSED is set on the clk_cfg edge that takes the refused
-push, which is the edge on which bvalid rises with SLVERR.
+push, which is the edge on which bvalid rises with SLVERR. GRANT_CFG resets
+to 0, so after s_axi_aresetn every push is refused until GRANT_CFG is
+written with a legal SYMBOLS.
 
 Release 1.2 changed four rows of the register table:
 
@@ -394,6 +400,18 @@ Release 1.2 changed four rows of the register table:
   refused. Release 1.1 pushed such a set-up, with an undefined outcome.
 - GRANT_PUSH: the reserved set-up joins the two grants held and the clear
   strobe as a cause of refusal, and every refusal sets PUSH_REFUSED.
+
+Release 1.5 changed two rows of the register table:
+
+- GRANT_CFG: SYMBOLS 0 and 15 are reserved, and a push while SYMBOLS holds
+  one of them is refused. Release 1.4.1 pushed such a set-up and sent one
+  symbol for 0 and 14 symbols for 15.
+- GRANT_PUSH: SYMBOLS 0 and 15 join the reserved values that refuse a push.
+
+A push can therefore no longer bring SYMBOLS 0 or 15 to the clk_core side.
+The clk_core units still clamp SYMBOLS to the range 1 to 14, because a
+metal-only change cannot take those cells out, but no push reaches the
+clamps now.
 
 AXI4-Lite transfers
 -------------------
@@ -493,9 +511,14 @@ Where requests meet
      - SLVERR, and no twiddle macro is written
    * - GRANT_PUSH with two grants held
      - SLVERR, nothing is pushed and FLAGS.PUSH_REFUSED is set
-   * - GRANT_PUSH while CAND_SYM or GRANT_CFG.SLOT holds a reserved value
+   * - GRANT_PUSH while CAND_SYM, GRANT_CFG.SLOT or GRANT_CFG.SYMBOLS
+       holds a reserved value
      - SLVERR, nothing is pushed and FLAGS.PUSH_REFUSED is set, with or
-       without two grants held
+       without two grants held and however many fields are reserved
+   * - GRANT_PUSH in the first cycle after s_axi_aresetn ends, with no
+       GRANT_CFG write since
+     - refused because SYMBOLS is 0 there: SLVERR, nothing is pushed and
+       FLAGS.PUSH_REFUSED is set
    * - GRANT_PUSH with a strobe clear
      - SLVERR, nothing is pushed and FLAGS.PUSH_REFUSED is set
    * - a legal GRANT_PUSH after a refused one
@@ -554,3 +577,7 @@ Release 1.2 changed the first GRANT_PUSH row above, which in release 1.1
 set no flag, and added the three GRANT_PUSH rows below it. The
 s_axi_aresetn row is unchanged, and it now also clears PUSH_REFUSED
 because FLAGS is one of the registers it resets.
+
+Release 1.5 added SYMBOLS to the reserved-value GRANT_PUSH row, and added
+the row of a push after s_axi_aresetn, which release 1.4.1 accepted as a
+one-symbol grant with every set-up field at 0.

@@ -13,11 +13,13 @@ cells.
 
 What is seen at the ports and registers is specified in the interface
 document (*nrutx interface*). This document gives the function, the
-arithmetic, the structure and the physical plan of release 1.3. Release 1.2
+arithmetic, the structure and the physical plan of release 1.5. Release 1.2
 added the push refusal to release 1.1, which changes the register side alone
-(see Grant push and its refusal). Release 1.3 has release 1.2's function,
-implemented again from source with the hold repair planned around the clock
-tree.
+(see Grant push and its refusal). Release 1.3 implemented release 1.2's
+function again from source, with the hold repair planned around the clock
+tree, and releases 1.4 and 1.4.1 keep that function. Release 1.5 is
+release 1.4.1 with SYMBOLS 0 and 15 added to the reserved values of a push,
+again on the register side alone.
 
 Modes and numerology
 ====================
@@ -499,6 +501,22 @@ the change in four runs:
   refused push queued behind an access in the first cycle after that reset;
 - ``lbt``: a push with candidate 0 at symbol 13, the highest legal value, is
   accepted.
+
+Release 1.5 adds one term to the reserved decode in ``regs``, which refuses
+a push while GRANT_CFG.SYMBOLS is 0 or 15. It is made as the ECO
+``symbols_refusal`` on release 1.4.1's routed database. Release 1.4.1
+pushed such a set-up, and txctl and startsel took 0 as 1 and 15 as 14. A
+push can no longer bring SYMBOLS 0 or 15 to the clk_core side. The clamps in
+txctl and startsel stay, because a metal-only change cannot take their cells
+out, but no push reaches their 0 and 15 branches now. The bench checks the
+change in two runs:
+
+- ``axi``: SYMBOLS 0 and 15 each alone, SYMBOLS 0 with slot 25, SYMBOLS 0
+  with two grants held, grants of 1 and 14 symbols pushed and sent, and a
+  GRANT_CFG write of SYMBOLS 0 followed at once by a refused push, a legal
+  GRANT_CFG write and an accepted push;
+- ``reset_axi``: a push in the first cycle after s_axi_aresetn, refused
+  because GRANT_CFG is back at 0.
 
 FIFO and DFE port
 -----------------
