@@ -18,6 +18,9 @@ start = "build/flow/results/asap7/nrutx/eco/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # ECO SIZE
+# From the plan before the run: the mapping's five spares change the pins of 13 nets, the four
+# SYMBOLS register outputs, the insertion net, the five spare outputs and the tie nets of the
+# three clusters used, and only these lose their wires and are routed again.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -36,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 15
+max = 13
 
 # HAND-OFF VIEWS
 # Release 1.5's views, from this database. The LEF and the pin orders are release 1.4.1's byte
