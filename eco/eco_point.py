@@ -161,7 +161,8 @@ class Netlist:
 # SIMULATION
 # Every register, port and macro output is a free variable, named alike in both netlists. A
 # register output is its state, inverted on QN. Groups of words are drawn with different odds of a
-# one, so that wide decodes such as an address compare are met too.
+# one. A change behind a wide decode is rarely met at random, so the search also suspects every
+# register whose inputs' support changed, and SAT decides.
 class Stimulus:
     def __init__(self, seed):
         self.random = random.Random(seed)
@@ -205,11 +206,10 @@ def source_value(netlist, net, stimulus):
     return state ^ stimulus.mask if pin.startswith("QN") else state
 
 
-def simulate(netlist, functions, order, stimulus, values=None, start=None, forced=None):
-    values = {} if values is None else values
-    forced = forced or {}
+def simulate(netlist, functions, order, stimulus):
+    values = {}
     compiled = {}
-    for name in order[start or 0:]:
+    for name in order:
         master, pins, _ = netlist.cells[name]
         kind = base_type(master)
         inputs = {}
@@ -234,8 +234,7 @@ def simulate(netlist, functions, order, stimulus, values=None, start=None, force
             if key not in compiled:
                 compiled[key] = compile(python_expression(function), kind, "eval")
             result = eval(compiled[key], {}, {"value": inputs}) & stimulus.mask
-            net = pins[pin]
-            values[net] = forced[net](result) if net in forced else result
+            values[pins[pin]] = result
     return values
 
 
@@ -266,29 +265,6 @@ def read_mapping(path):
     if not lines:
         fail("%s maps no cell" % path)
     return lines
-
-
-def mapped_value(netlist, functions, mapping, point_value, stimulus):
-    outputs = {}
-    for name, kind, cell, connections in mapping:
-        inputs = {}
-        for pin, signal in connections.items():
-            if signal == "point":
-                inputs[pin] = point_value
-            elif signal.startswith("cell:"):
-                inputs[pin] = outputs[signal[5:]]
-            elif signal.startswith("register:"):
-                found = netlist.registers.get(signal[9:], [])
-                if len(found) != 1:
-                    fail("%s matches %d registers of %s" % (signal, len(found), netlist.path))
-                inputs[pin] = source_value(netlist, register_output(netlist, found[0]), stimulus)
-            else:
-                fail("cannot read the signal '%s' of %s" % (signal, name))
-        function = [value for pin, value in functions[cell].items() if value[0] == "output"]
-        if len(function) != 1:
-            fail("cell %s has %d outputs" % (cell, len(function)))
-        outputs[name] = eval(python_expression(function[0][1]), {}, {"value": inputs}) & stimulus.mask
-    return outputs[mapping[-1][0]]
 
 
 def register_output(netlist, name):
