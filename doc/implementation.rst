@@ -3,11 +3,12 @@ nrutx implementation notes
 ===========================
 
 These notes give the reasons behind the implementation choices of
-releases 1.3 to 1.4.1: where the scan chains run, how much margin the flow's
+releases 1.3 to 1.5: where the scan chains run, how much margin the flow's
 hold repair keeps, which cells it may use, where the SRAMs take their clock,
-how the spare cells for metal-only changes are laid out and why synthesis
-leaves one flip-flop for each register. The settings are in flow/backend.mk,
-flow/backend/cts_post.tcl, flow/spares.tcl and flow/synth_flop_copies.tcl.
+how the spare cells for metal-only changes are laid out, why synthesis
+leaves one flip-flop for each register and how release 1.5's metal-only ECO
+is made. The settings are in flow/backend.mk, flow/backend/cts_post.tcl,
+flow/spares.tcl, flow/synth_flop_copies.tcl and eco/symbols_refusal.
 
 One flip-flop for each register
 ===============================
@@ -262,6 +263,59 @@ on a macro is lost. The 76 clusters hold 1,216 cells and 148.5 um2, 2.0% of
 the standard-cell area, inside the 1% to 2.5% planned. The cell area goal
 of signoff/nrutx.toml rises from release 1.3's 7,350 um2 to 7,450 um2 to
 take them.
+
+Metal-only ECO
+==============
+
+Release 1.5 is release 1.4.1's routed database with the symbols refusal
+change wired from spare cells, and no cell added, removed, moved or
+resized, fill included. The ECO has three steps, each a script that make
+runs (eco/symbols_refusal).
+
+Insertion point
+---------------
+
+No tool computes a functional patch, so we find by search where the change
+joins the routed netlist. The patched RTL is synthesized with the base
+settings, and eco/eco_point.py compares every register's next state in that
+netlist with the routed one. A register is suspected when its next state
+reads other registers or ports than before, or differs on a random state,
+and SAT in Yosys decides each suspect. Three registers change:
+u_regs.b_resp[1], u_regs.flags[4] and u_regs.push_toggle_reg. Every net
+that all three read is then tried as the insertion point: the hand-mapped
+function is joined there, and SAT must prove that each register and output
+that the net reaches then takes the patched netlist's next state. Of the 24
+nets tried, exactly one is proved. It carries the old reserved set-up term,
+which the new term joins with an OR. The net and its driver are found again
+by query at every run, so no generated name is typed into a script.
+
+Mapping
+-------
+
+SYMBOLS holds 0 or 15 exactly when its four bits are equal, which three
+XNOR2 compares and an AND2 give. The compares read the registers' QN
+outputs, which gives the same result. The OR with the insertion net is the
+B input of an AO21 whose A inputs take the AND2 and the third compare. The
+insertion net then passes one gate on its way to its old load. A first
+mapping with a NAND3, an INV and a NAND2 put two gates and a 35 um detour
+there, and the placement estimate gave u_regs.flags[4] -4.5 ps of setup
+against +61.2 ps with the AO21.
+
+Each mapped cell takes the free spare of its kind nearest the middle of
+what it connects to, counting the insertion net's loads for the last one.
+The choice and its distances are in the ECO's log and in the run record.
+
+Routing
+-------
+
+OpenROAD refuses to connect or disconnect a dont_touch instance or net, and
+flow/spares.tcl marks every spare and tie net dont_touch. The script clears
+the flag on each spare and tie net that it rewires, while it rewires them,
+and sets it again. Only the nets whose pins changed lose their wires: the
+four SYMBOLS register outputs, the insertion net, the five new spare outputs
+and the tie nets of the three clusters used. The incremental global route
+gives guides for those 13 nets, and the detailed router routes them. The
+frozen check then counts the nets whose wires differ from release 1.4.1's.
 
 Hold cells
 ==========

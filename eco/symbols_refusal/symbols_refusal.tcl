@@ -57,6 +57,9 @@ foreach net [$block getNets] {
   }
 }
 
+# The incremental global route must see the edits as they are made, or the new nets get no guides.
+global_route -start_incremental
+
 # INSERTION POINT
 # eco/eco_point.py proved by SAT that the mapped function joined at this net gives the changed
 # registers the patched netlist's next state.
@@ -221,7 +224,6 @@ report_checks -path_delay min -through [get_pins -of_objects [get_cells $used_na
 
 # TOUCHED NETS
 # Only the nets whose pins changed lose their wires and are routed again.
-global_route -start_incremental
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -243,6 +245,11 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_symbols_refusal_drc.rpt
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 puts "symbols_refusal: [detailed_route_num_drvs] violations left by the router"
+foreach name $touched {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    error "symbols_refusal: $name has no wire after the detailed route"
+  }
+}
 puts "symbols_refusal: [check_antennas] antenna violations"
 
 # RESULTS
