@@ -10,6 +10,23 @@ edge, and the clocks, resets and scan ports enter in the middle of the south
 edge. What the ports do is specified in the *nrutx interface*. These notes
 give what the chip team needs to place, clock, test and power the block.
 
+Release 1.5
+===========
+
+Release 1.5 is release 1.4.1's routed database with one metal-only change
+(the symbols refusal ECO), so it drops in for release 1.4.1 without a change
+to the floorplan of the chip. Outline, pins, pin order, LEF, clock tree,
+scan chains and every cell's place stay as they are, and the spare list
+marks the five spare cells that the change uses.
+
+At the ports and registers, a GRANT_PUSH is now refused while
+GRANT_CFG.SYMBOLS holds 0 or 15, like the other reserved set-ups: the write
+is answered SLVERR, nothing is pushed and FLAGS.PUSH_REFUSED is set.
+Release 1.4.1 pushed such a set-up and sent one symbol for 0 and 14 for 15.
+GRANT_CFG resets to 0, so after s_axi_aresetn software must write GRANT_CFG
+before its first push. The *nrutx interface* lists the changed rows. Every
+other port and register behaves as in release 1.4.1.
+
 Outline
 =======
 
