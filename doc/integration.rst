@@ -579,20 +579,30 @@ unchanged outline, LEF and pin order. The spare report
 (``make report-spares``) then shows each used spare as loaded or no longer
 tied, so the change must list the spares that it takes.
 
+Release 1.5 takes five spares (``views/nrutx_spares_used.txt``): the
+XNOR2 of clusters 34, 35 and 44, the AND2 of cluster 34 and the AO21 of
+cluster 44. The spare list marks them used and sums what remains of each
+kind. Near the west edge, between y 100 and 111 um, the nearest unused
+XNOR2 is now up to 41.4 um away and the nearest unused AO21 up to 30.7 um.
+
 Hand-off views
 ==============
 
-The views are release 1.4.1's. ``make views`` writes every view into
-``build/views`` from the final database. The text views (LEF, pin order,
-Liberty and the spare list) are also kept in the repository under
-``views/``, and signoff's rebuilt check compares them with every rebuild. ``make check-views`` checks
-that every signal pin of each Liberty view has a timing arc, or a reason in
-``scripts/check_views_arcs`` why it has none. The LEF and the pin order are
-byte for byte those of releases 1.1 to 1.4, so release 1.4.1 drops in for
-them. The Liberty views changed with the new clock tree and hold repair
-(runs r16, r20 and r21). Synthesis keeps only the path inside the checkout in the names
-that Yosys takes from an RTL function's source file, so two checkouts write
-the same netlist and DEF, and the same SPEF but for its date line.
+The views are release 1.5's, from the symbols refusal ECO's database.
+``make symbols-refusal-views`` writes every view into ``build/views``, and
+``make views`` writes release 1.4.1's into ``build/views_1.4.1``. The text
+views (LEF, pin order, notch pins, Liberty, the spare list and the list of
+used spares) are also kept in the repository under ``views/``, and
+signoff's rebuilt check compares them with every rebuild. ``make
+check-views`` checks that every signal pin of each Liberty view has a
+timing arc, or a reason in ``scripts/check_views_arcs`` why it has none. The
+LEF, the pin order and the notch pins are byte for byte those of releases
+1.1 to 1.4.1, so release 1.5 drops in for them. The Liberty views changed
+with the new clock tree and hold repair (runs r16, r20 and r21) and, by up
+to 2.6 ps, with the ECO's new wires (run r23). Synthesis keeps only the path
+inside the checkout in the names that Yosys takes from an RTL function's
+source file, so two checkouts write the same netlist and DEF, and the same
+SPEF but for its date line.
 
 .. list-table::
    :header-rows: 1

@@ -34,11 +34,62 @@ signed off only where its run ended in SIGNOFF PASS.
      - bbc4908 (records completed after it on main)
      - r21
      - ``git checkout bbc4908 && make signoff``
+   * - 1.5
+     - 915b0e0 (records completed after it on main)
+     - r23
+     - ``git checkout 915b0e0 && make signoff`` (builds release 1.4.1, then the symbols refusal ECO on it)
+
+Release 1.5
+===========
+
+**Release 1.5** is the released design: release 1.4.1's routed database with
+the symbols refusal ECO, made in metal and vias only. A GRANT_PUSH while
+GRANT_CFG.SYMBOLS holds 0 or 15 is refused like the other reserved set-ups
+(*nrutx interface*, Register map). eco/eco_point.py found the one net of
+the routed netlist where the new term joins, proved by SAT, and
+eco/symbols_refusal/symbols_refusal.tcl wires three XNOR2, an AND2 and an
+AO21 spare there and routes the 13 nets whose pins changed (*nrutx
+implementation notes*, Metal-only ECO). No cell is added, removed, moved or
+resized, fill included. Its figures come from run r23
+(runs/r23_release_1_5.rst, commit 915b0e0), one ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone with the locked limits beside
+it, which gives **SIGNOFF PASS** for signoff/nrutx.toml (release 1.4.1) and
+for signoff/nrutx_symbols_refusal.toml (release 1.5, with the frozen check
+and the ECO's goals), with every own script passing on both databases. The
+outline, LEF, pin orders and notch pins are byte for byte release 1.4.1's.
+The Liberty views moved by up to 2.6 ps (s_axi_rdata[9] clock-to-output at
+SS, from coupling to the new wires), and the spare list marks the five
+used spares.
+
+.. list-table:: Release 1.5 against release 1.4.1 (run r23, both configurations)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4.1
+     - Release 1.5
+   * - Cells added, removed, moved, resized; nets with changed wires
+     - none
+     - 0, 0, 0, 0; 13 (goal: at most 13)
+   * - Spares used, of 1,216
+     - 0
+     - 5 (three XNOR2, an AND2, an AO21)
+   * - Farthest placed cell from an unused spare of each kind
+     - 22.0 um, every kind within 25 um
+     - 41.4 um (xnor2), 30.7 um (ao21), every other kind within 25 um
+   * - Setup, hold (worst at SS, FF)
+     - +54.3 ps, +4.1 ps
+     - +54.3 ps, +4.1 ps
+   * - Paths through the used spares, FULL SS
+     - none
+     - setup +96.6 ps, hold +311.1 ps
+   * - Cell area, power, IR drop
+     - 7,343.1 um2, 118.98 mW, 1.76%
+     - 7,343.1 um2, 118.98 mW, 1.76%
 
 Release 1.4.1
 =============
 
-**Release 1.4.1** is the released design: release 1.4 implemented again
+**Release 1.4.1** was the released design until release 1.5: release 1.4 implemented again
 from the same RTL, with synthesis leaving one flip-flop for each register.
 Yosys' memory pass had left five flip-flops without an RTL name, copies of
 u_txctl.oldest, event_read[0..2] and sel_grant, which power up apart from

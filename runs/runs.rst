@@ -246,6 +246,28 @@ Runs
      - 48,694
      - 7,343 cells, 934 hold cells, 1,216 spares
      - r21_release_1_4_1.rst
+   * - r22
+     - c3c0b9f (base stages), 43cfa99 (ECO, views), 915b0e0 (signoff), clone
+     - release 1.4.1 rebuilt (netlist and DEF equal r21's), symbols refusal ECO, own checks, both signoff runs: SIGNOFF PASS, 29 and 30 pass; rtl draws 1 to 7 on release 1.5; a preview of r23, whose ECO netlist, DEF and SPEF it equals
+     - signoff +0.0543
+     - 0
+     - signoff +0.0041
+     - 0
+     - 0
+     - 48,694
+     - 7,343 cells, 5 of 1,216 spares used
+     - r23_release_1_5.rst
+   * - r23
+     - 915b0e0, clean clone, empty build
+     - whole flow, closure stage, symbols refusal ECO, both releases' views, own checks on both databases, both signoff runs: SIGNOFF PASS, 29 and 30 pass, frozen and goals 9 of 9, rtl passes draws 0 to 7 (release 1.5)
+     - signoff +0.0543
+     - 0
+     - signoff +0.0041
+     - 0
+     - 0
+     - 48,694
+     - 7,343 cells, 5 of 1,216 spares used, 13 nets routed again
+     - r23_release_1_5.rst
 
 runs/signoff.csv keeps the rows of the sign-off configurations that still
 run, and each ``--record`` run replaces its own configuration's rows. The

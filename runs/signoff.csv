@@ -14,3 +14,18 @@ nrutx,setup_slack_ns,0.054299
 nrutx,synth_cells,47717
 nrutx,timed_endpoints,52319
 nrutx,wire_length_um,291132
+nrutx_symbols_refusal,bench_eco_symbol_cycles,8551
+nrutx_symbols_refusal,bench_symbol_cycles,18852
+nrutx_symbols_refusal,cell_area_um2,7343.07
+nrutx_symbols_refusal,core_area_um2,46861.9
+nrutx_symbols_refusal,die_area_um2,47863.3
+nrutx_symbols_refusal,excepted_endpoints,370
+nrutx_symbols_refusal,exceptions,48
+nrutx_symbols_refusal,hold_slack_ns,0.004093
+nrutx_symbols_refusal,max_delays_ns,1
+nrutx_symbols_refusal,period_ns,1
+nrutx_symbols_refusal,power_mw,118.977
+nrutx_symbols_refusal,setup_slack_ns,0.054299
+nrutx_symbols_refusal,synth_cells,48015
+nrutx_symbols_refusal,timed_endpoints,52319
+nrutx_symbols_refusal,wire_length_um,291329
