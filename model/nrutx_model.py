@@ -426,8 +426,20 @@ class Grant:
 
     @property
     def length(self):
-        """Transmission length in symbols (SYMBOLS, 0 taken as 1 and 15 as 14)."""
-        return min(14, max(1, self.symbols))
+        """Transmission length in symbols (SYMBOLS, 1 to 14 in a set-up that a push accepts)."""
+        return self.symbols
+
+    @property
+    def reserved(self):
+        """Register fields of the set-up that hold a reserved value, as a list of names (empty if legal)."""
+        fields = []
+        if self.symbols in (0, 15):
+            fields.append("SYMBOLS")
+        if self.slot >= SLOTS_PER_FRAME:
+            fields.append("SLOT")
+        if any(l >= SYMBOLS_PER_SLOT for l in self.candidates):
+            fields.append("CAND_SYM")
+        return fields
 
     def registers(self):
         """Register values: dict of GRANT_CFG, CAND_SYM, DMRS_CFG, DMRS_ID, DMRS_AMP, SCALE."""
@@ -449,6 +461,11 @@ class Grant:
                    slot=grant_cfg >> 16 & 0x1F, candidates=tuple(cand_sym >> (4 * c) & 0xF for c in range(3)),
                    dmrs_symbols=dmrs_cfg & 0x3FFF, n_scid=dmrs_cfg >> 16 & 1, n_id=dmrs_id & 0xFFFF,
                    amp=dmrs_amp & 0x7FFF, pass_shift=pass_shifts(scale & 0xFFF, size), unload_shift=scale >> 12 & 3)
+
+
+def push_refused(grant, held=0, strobes_full=True):
+    """True if GRANT_PUSH refuses the set-up: two grants held, a strobe clear, or a reserved field."""
+    return held >= 2 or not strobes_full or bool(grant.reserved)
 
 
 @dataclass
@@ -553,8 +570,11 @@ def transmission(grant, decisions, mask, pusch):
     starts) or 3 (returned). samples is the DFE output, a list of
     (I, Q, first, symbol, last) tuples in order, empty if returned. beats is
     the number of beats taken: the three candidates, then the live symbols if
-    it starts.
+    it starts. Raises ValueError for a set-up that a push refuses, because
+    nothing of it reaches the clk_core side.
     """
+    if grant.reserved:
+        raise ValueError("a push of this set-up is refused: reserved %s" % ", ".join(grant.reserved))
     res = beats_to_res(pusch)
     position = 0
     slots = []

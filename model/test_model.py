@@ -259,5 +259,31 @@ class StartTest(unittest.TestCase):
             decide(grant, [model.Decision(0, 0b00, 0)], 0b11)
 
 
+class PushTest(unittest.TestCase):
+
+    def test_reserved_fields(self):
+        self.assertEqual(model.Grant(symbols=0).reserved, ["SYMBOLS"])
+        self.assertEqual(model.Grant(symbols=15).reserved, ["SYMBOLS"])
+        self.assertEqual(model.Grant(symbols=0, slot=25).reserved, ["SYMBOLS", "SLOT"])
+        self.assertEqual(model.Grant(symbols=14, candidates=(0, 14, 7)).reserved, ["CAND_SYM"])
+        for symbols in (1, 14):
+            grant = model.Grant(symbols=symbols, slot=19, candidates=(13, 0, 6))
+            self.assertEqual(grant.reserved, [])
+            self.assertEqual(grant.length, symbols)
+
+    def test_refusal_causes(self):
+        legal = model.Grant(symbols=3)
+        self.assertFalse(model.push_refused(legal))
+        self.assertTrue(model.push_refused(legal, held=2))
+        self.assertTrue(model.push_refused(legal, strobes_full=False))
+        self.assertTrue(model.push_refused(model.Grant(symbols=15)))
+        self.assertFalse(model.push_refused(model.Grant(symbols=14), held=1))
+
+    def test_refused_setup_has_no_transmission(self):
+        grant = model.Grant(symbols=0, pass_shift=SHIFTS[2048])
+        with self.assertRaises(ValueError):
+            model.transmission(grant, [model.Decision(0, 0b11, 0)], 0b11, [0] * 4000)
+
+
 if __name__ == "__main__":
     unittest.main()

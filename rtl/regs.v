@@ -157,9 +157,13 @@ module regs (
 
   // WRITE HANDSHAKE
   // Address and data are captured when both valids are seen and the readys
-  // are raised; AXI holds them until the handshake on the next edge.
-  assign accept_write   = s_axi_awvalid & s_axi_wvalid & ~write_ready & ~b_pending & ~switch_hold;
-  assign commit_write   = write_ready & s_axi_awvalid & s_axi_wvalid;
+  // are raised; AXI holds them until the handshake on the next edge. rst_n
+  // can fall between those edges, and clk_cfg then stops with the readys
+  // high, so both the readys and the commit also wait for core_rst to clear.
+  // Otherwise the first edge after the restart would answer a write whose
+  // toggle the clk_core reset still holds.
+  assign accept_write   = s_axi_awvalid & s_axi_wvalid & ~write_ready & ~b_pending & ~switch_hold & ~core_rst;
+  assign commit_write   = write_ready & ~core_rst & s_axi_awvalid & s_axi_wvalid;
   assign b_pending_next = (b_pending & ~(b_valid & s_axi_bready)) | commit_write;
 
   always @(posedge clk_cfg) begin
@@ -192,9 +196,10 @@ module regs (
   assign write_push       = write_in_block & (write_index == ADDR_GRANT_PUSH);
   // A push is refused while two grants are held, and when the set-up that it
   // would push holds a reserved value: a candidate start symbol of 14 or 15,
-  // or a slot number of 20 to 31.
+  // a slot number of 20 to 31, or a symbol count of 0 or 15.
   assign push_reserved    = (&cand_sym_reg[3:1]) | (&cand_sym_reg[7:5]) | (&cand_sym_reg[11:9])
-                          | (grant_cfg_reg[20] & (grant_cfg_reg[19] | grant_cfg_reg[18]));
+                          | (grant_cfg_reg[20] & (grant_cfg_reg[19] | grant_cfg_reg[18]))
+                          | (grant_cfg_reg[15:12] == 4'd0) | (grant_cfg_reg[15:12] == 4'd15);
   assign write_error      = ~write_strobes_full | (write_in_twiddle & ~ifft_stopped)
                           | (write_push & (grants_full | push_reserved));
   assign write_enable     = commit_write & ~write_error;
@@ -288,8 +293,8 @@ module regs (
   end
 
   // READ HANDSHAKE
-  assign accept_read    = s_axi_arvalid & ~read_ready & ~r_pending & ~switch_hold;
-  assign commit_read    = read_ready & s_axi_arvalid;
+  assign accept_read    = s_axi_arvalid & ~read_ready & ~r_pending & ~switch_hold & ~core_rst;
+  assign commit_read    = read_ready & ~core_rst & s_axi_arvalid;
   assign r_pending_next = (r_pending & ~(r_valid & s_axi_rready)) | commit_read;
 
   assign read_in_block = read_word[9:4] == 6'd0;
@@ -366,11 +371,11 @@ module regs (
   end
 
   // OUTPUTS
-  assign s_axi_awready     = write_ready;
-  assign s_axi_wready      = write_ready;
+  assign s_axi_awready     = write_ready & ~core_rst;
+  assign s_axi_wready      = write_ready & ~core_rst;
   assign s_axi_bvalid      = b_valid;
   assign s_axi_bresp       = b_resp;
-  assign s_axi_arready     = read_ready;
+  assign s_axi_arready     = read_ready & ~core_rst;
   assign s_axi_rvalid      = r_valid;
   assign s_axi_rdata       = r_data;
   assign s_axi_rresp       = RESP_OKAY;

@@ -185,12 +185,19 @@ module txctl (
   reg  [1:0]   sel_target;
   reg  [3:0]   sel_symbol;
   reg  [4:0]   sel_slot_number;
+  reg          live_active;           // the transmission is in progress
+  reg          live_grant;
+  reg  [3:0]   live_left;             // live symbols still to be mapped
 
   wire         oldest_open;
   wire         other_open;
   wire         cand_grant;
   wire         cand_wanted;
   wire         cand_closed;
+  wire         cand_open;
+  wire         cand_map_only;
+  wire         live_pending;
+  wire         live_map_only;
   wire         live_wanted;
   wire [2:0]   slot_free;
   wire [2:0]   slot_behind_ok;
@@ -270,8 +277,10 @@ module txctl (
   assign push = push_event & (held != 2'd2);
   assign tail = (held == 2'd0) ? oldest : ~oldest;
 
-  // A grant is held until all three of its candidates have been mapped.
+  // A grant is held until its three candidates and, once it has started,
+  // its live symbols have all been mapped.
   assign release_oldest = grant_used[oldest] & grant_resolved[oldest] & (grant_mapped[oldest] == 2'd3)
+                          & ~(live_pending & (live_grant == oldest))
                           & ~(sel_grant == oldest & (seq_state == SEQ_LOAD || seq_state == SEQ_MAP));
 
   assign current_valid_now = (grant_used[oldest] & ~grant_resolved[oldest]) | (grant_used[~oldest] & ~grant_resolved[~oldest]);
@@ -524,9 +533,8 @@ module txctl (
   end
 
   // TRANSMISSION CONTEXT
-  reg          live_active;           // live symbols of the transmission are still to be mapped
-  reg          live_grant;
-  reg  [3:0]   live_left;
+  // An end or abort leaves live_left as it is, so that the live symbols not
+  // yet mapped still take their REs and the PUSCH stream stays in step.
   reg  [3:0]   live_symbol;
   reg  [4:0]   live_slot_number;
   reg  [1:0]   live_mask;
@@ -543,9 +551,11 @@ module txctl (
   assign slot_number_next = (grant_slot[current] >= 5'd19) ? 5'd0 : grant_slot[current] + 5'd1;
 
   always @(posedge clk) begin
-    if (rst || abort_go || end_go) begin
+    if (rst) begin
       live_active <= 1'b0;
       live_left   <= 4'd0;
+    end else if (abort_go || end_go) begin
+      live_active <= 1'b0;
     end else if (out_start) begin
       live_active      <= 1'b1;
       live_grant       <= current;
@@ -571,16 +581,23 @@ module txctl (
 
   // SEQUENCER
   // In order: a remaining candidate of a grant that already started or was
-  // returned, which is mapped for its REs only; the next live symbol while
-  // fewer than two wait; the next candidate of the oldest grant.
-  assign oldest_open = grant_used[oldest] & (grant_mapped[oldest] != 2'd3);
-  assign other_open  = grant_used[~oldest] & (grant_mapped[~oldest] != 2'd3);
-  assign cand_grant  = oldest_open ? oldest : ~oldest;
-  assign cand_wanted = oldest_open | other_open;
+  // returned, which is mapped for its REs only; the next live symbol, while
+  // fewer than two wait, or for its REs only once the transmission was
+  // aborted; the next candidate of the oldest grant. The next grant's
+  // candidates wait until every live symbol has been chosen, so that the
+  // stream order does not depend on when symbols finish.
+  assign oldest_open   = grant_used[oldest] & (grant_mapped[oldest] != 2'd3);
+  assign other_open    = grant_used[~oldest] & (grant_mapped[~oldest] != 2'd3);
+  assign cand_grant    = oldest_open ? oldest : ~oldest;
+  assign cand_wanted   = oldest_open | other_open;
   // a decision taken in this cycle closes the grant before its flags do
-  assign cand_closed = grant_started[cand_grant] | grant_returned[cand_grant]
-                       | ((cand_grant == current) & (out_start | out_return));
-  assign live_wanted = live_active & (live_left != 4'd0) & (lq_count != 2'd2) & ~abort_go;
+  assign cand_closed   = grant_started[cand_grant] | grant_returned[cand_grant]
+                         | ((cand_grant == current) & (out_start | out_return));
+  assign live_pending  = live_left != 4'd0;
+  assign cand_open     = cand_wanted & ~(live_pending & (cand_grant != live_grant));
+  assign cand_map_only = cand_open & cand_closed;
+  assign live_map_only = live_pending & ~live_active;
+  assign live_wanted   = live_active & live_pending & (lq_count != 2'd2) & ~abort_go;
 
   genvar t;
   generate
@@ -599,11 +616,11 @@ module txctl (
 
   assign cand_start        = grant_start[cand_grant];
   assign seq_ready         = (seq_state == SEQ_IDLE) & mapper_idle & ifft_idle & ~ifft_hold & ~rst;
-  assign sel_map_only_next = cand_wanted & cand_closed;
-  assign sel_live_next     = ~sel_map_only_next & live_wanted;
+  assign sel_map_only_next = cand_map_only | live_map_only;
+  assign sel_live_next     = ~cand_map_only & (live_map_only | live_wanted);
   assign sel_grant_next    = sel_live_next ? live_grant : cand_grant;
   assign sel_cand_next     = grant_mapped[cand_grant];
-  assign seq_choose        = seq_ready & (sel_map_only_next | (target_ok & (live_wanted | cand_wanted)));
+  assign seq_choose        = seq_ready & (sel_map_only_next | (target_ok & (live_wanted | cand_open)));
   assign assign_now        = (seq_state == SEQ_LOAD) & ~sel_map_only;
   assign load_mask         = sel_live ? live_mask : (grant_size[sel_grant] ? {1'b0, mask_sample[0]} : mask_sample);
 

@@ -565,6 +565,7 @@
   int     dfe_late_strobes;       // strobes that found no sample, counted when the gap closes
   bit     dfe_complete [MAX_GRANTS];
   int     dfe_seen [MAX_GRANTS];
+  int     dfe_symbols [MAX_GRANTS];   // samples flagged first
   longint dfe_total_seen;
 
   function automatic void dfe_start(input int g);
@@ -631,6 +632,8 @@
                             $signed(expected[15:0]), $signed(expected[31:16]), expected[36], expected[35:32]));
     dfe_pos++;
     dfe_seen[dfe_grant]++;
+    if (dfe_first)
+      dfe_symbols[dfe_grant]++;
     dfe_total_seen++;
     dfe_idle = 0;
     if (dfe_pos == g_samples[dfe_grant]) begin
@@ -708,6 +711,7 @@
       done_edge[g] = 0;
       dfe_complete[g] = 1'b0;
       dfe_seen[g] = 0;
+      dfe_symbols[g] = 0;
     end
 
     dfe_judging = 1'b0;

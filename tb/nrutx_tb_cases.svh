@@ -49,9 +49,17 @@
   endfunction
 
   function automatic int symbol_count_of(input int g);
-    int symbols;
-    symbols = g_cfg[g][15:12];
-    return (symbols == 0) ? 1 : symbols;
+    return g_cfg[g][15:12];
+  endfunction
+
+  // reserved SYMBOLS, SLOT or candidate start symbol
+  function automatic bit setup_reserved(input logic [31:0] cfg, input logic [31:0] cand);
+    if (cfg[15:12] == 4'd0 || cfg[15:12] == 4'd15 || cfg[20:16] >= 5'd20)
+      return 1'b1;
+    for (int c = 0; c < 3; c++)
+      if (((cand >> (4 * c)) & 15) >= 14)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int start_symbol(input int g, input int candidate);
@@ -144,6 +152,9 @@
       g_mode[g] = grant_mem[word + 24];
       g_live[g] = grant_mem[word + 25];
       g_stall[g] = grant_mem[word + 26];
+      if (setup_reserved(g_cfg[g], g_cand_sym[g]))
+        bench_fatal($sformatf("grant %0d: GRANT_CFG 0x%08h, CAND_SYM 0x%08h in the case file is a set-up that a push refuses",
+                              g, g_cfg[g], g_cand_sym[g]));
       if (g_mode[g] > MODE_SHIFT || (g_mode[g] == MODE_SHIFT) != (g_mode[0] == MODE_SHIFT))
         bench_fatal($sformatf("grant %0d: clock mode %0d in the case file, test mode is static", g, g_mode[g]));
       g_beat_base[g] = beat_total;

@@ -172,9 +172,16 @@ def run_reset_dfe():
 
 
 def run_axi():
-    # one symbol after the twiddle load and the refused window writes; its twiddles include indices 0 and 256
+    # one symbol after the twiddle load and the refused window writes; its twiddles include indices 0 and 256.
+    # The second grant has the longest legal SYMBOLS, 14, and is pushed while the first is sent, so that two
+    # grants are held; it starts on candidate 1 at symbol 9 and runs on into slot 18
     grant = full(interlaces=0b11111, symbols=1, slot=16, candidates=(0, 1, 2), dmrs_symbols=0, n_id=900)
-    return [Case(grant, [Decision(0, 0b11, timer(FULL, 0, 0))])]
+    longest = full(interlaces=0b00010, symbols=14, slot=17, candidates=(3, 9, 12), dmrs_symbols=1 << 2 | 1 << 11,
+                   n_id=901, amp=14000)
+    return [
+        Case(grant, [Decision(0, 0b11, timer(FULL, 0, 0))]),
+        Case(longest, [Decision(1, 0b11, timer(FULL, 9, 700))]),
+    ]
 
 
 def run_cp():
