@@ -6,18 +6,16 @@ SIGNOFF_OUT  := build/signoff
 PYTHON       ?= python3
 
 include flow/Makefile.inc
-include eco/symbols_refusal/symbols_refusal.mk
 
 PLACED_ODB   := $(NRUTX_RESULT_DIR)/3_place.odb
 
 .PHONY: test unit rtl-checks ci-bench ci-flow early model cases signoff own-checks own-tests check-views test-check-views \
   check-latency check-reset check-modeswitch check-scan report-physical report-physical-final report-paths \
-  report-hold-cells report-spares test-flop-copies test-eco-point
+  report-hold-cells report-spares test-flop-copies
 
 # CI
 # The flow comes first because it is the longest chain, and under make -j the other checks run beside it.
-test: ci-flow ci-bench ci-symbols-refusal-bench rtl-checks unit model check-views test-check-views test-flop-copies \
-  test-eco-point
+test: ci-flow ci-bench rtl-checks unit model check-views test-check-views test-flop-copies
 
 unit:
 	set -e; for script in tests/unit/*/run.sh; do sh $$script; done
@@ -45,11 +43,6 @@ test-check-views:
 # stops on two broken inputs.
 test-flop-copies:
 	tests/flow/flop_copies/run.sh
-
-# The ECO's insertion net search (eco/eco_point.py) on a small netlist, and its refusal of a wrong
-# mapping.
-test-eco-point:
-	tests/flow/eco_point/run.sh
 
 # REFERENCE MODEL
 model:
@@ -143,13 +136,10 @@ own-tests:
 	tests/own/test_views_arcs.sh views
 
 # SIGN-OFF
-# The whole flow to GDS, the symbols refusal ECO and both releases' views, the project's own checks
-# on both routed databases, then every check of signoff for each configuration.
-# SIGNOFF_ARGS=--record adds each run's rows to runs/signoff.csv.
-signoff: views symbols-refusal-views
+# The whole flow to GDS and the views, the project's own checks on the routed database, then every
+# check of signoff. SIGNOFF_ARGS=--record adds the run's rows to runs/signoff.csv.
+signoff: views
 	status=0; \
 	$(MAKE) -k own-checks report-paths || status=1; \
-	$(MAKE) -k symbols-refusal-checks || status=1; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(SYMBOLS_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -44,7 +44,7 @@ reason = "glitch-free switch: the first enable stage of each source takes the se
 scheme = "other"
 from = ["u_clocks.pll_started", "u_clocks.sr_started"]
 to = ["u_clocks.core_rst_reg"]
-reason = "the started flags and the restarted enable change only before the first clk_core edge after rst_n, from the source that then drives clk_core, and stay put until the next rst_n"
+reason = "the flag of the restarted source rises one falling edge of that source after its enable, between the first and second clk_core edges after rst_n, on a half-cycle path that is timed in the restarted mode. The other flag rises only at a later source switch, when the first already holds the D input of core_rst_reg at 0. Both stay high until the next rst_n"
 
 [[crossing]]
 scheme = "reset"
@@ -56,7 +56,7 @@ reason = "rst_n is released into clk_pll through three stages before either enab
 scheme = "other"
 from = ["rst_n"]
 to = ["u_clocks.pll_stage0", "u_clocks.pll_enable", "u_clocks.pll_started", "u_clocks.sr_stage0", "u_clocks.sr_enable", "u_clocks.sr_started", "u_clocks.core_rst_reg", "u_clocks.cfg_enable"]
-reason = "rst_n clears the switch and sets core_rst at once, which stops clk_core; at its release no clock edge reaches these registers, because clk_core is stopped and both enables wait for restart_go"
+reason = "rst_n clears the switch registers and sets core_rst_reg and cfg_enable. At its release clk_pll and clk_sr still run, and the switch registers on their falling edges are safe because each D input equals its reset value until restart_go rises, three falling clk_pll edges later. core_rst_reg takes the inverted started flags, which are still low, so its D input equals its reset value too. cfg_enable sees no edge in functional mode, because clk_core is stopped while both enables are low. In test mode clk_core is clk_scan, and cfg_enable then takes test_mode, its reset value"
 
 [[crossing]]
 scheme = "reset"

@@ -18,18 +18,14 @@ figure = "power_mw"
 max = 119.3
 
 # HAND-OFF VIEWS
-# The committed views are release 1.5's, from the symbols refusal ECO's database, and
-# signoff/nrutx_symbols_refusal.toml compares all of them. Release 1.4.1's views are built into a
-# folder of their own, and its LEF, pin orders and notch pins must equal the committed ones byte
-# for byte, so that release 1.5 drops in for release 1.4.1.
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/views_1.4.1/*.lef"
+built = "build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/nrutx_pin_order.txt"
-built = "build/views_1.4.1/nrutx_pin_order.txt"
+committed = "views/*.lib"
+built = "build/views/*.lib"
 
 [[rebuilt]]
-committed = "views/nrutx_notch_pins.txt"
-built = "build/views_1.4.1/nrutx_notch_pins.txt"
+committed = "views/*.txt"
+built = "build/views/*.txt"
