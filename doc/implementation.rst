@@ -267,10 +267,14 @@ take them.
 Metal-only ECO
 ==============
 
-Release 1.5 is release 1.4.1's routed database with the symbols refusal
+Release 1.5 was release 1.4.1's routed database with the symbols refusal
 change wired from spare cells, and no cell added, removed, moved or
-resized, fill included. The ECO has three steps, each a script that make
-runs (eco/symbols_refusal).
+resized, fill included. Release 1.6 is built from source with that change in
+the RTL, so the ECO is no longer part of the build or of CI. Its scripts,
+patches, make file and sign-off configuration stay in eco/ and signoff/ as
+the procedure for the next metal-only change, and they run at the commit
+that declared release 1.5 (9c83057), where the make file is included. The
+ECO has three steps.
 
 Insertion point
 ---------------

@@ -4,18 +4,16 @@ nrutx interface
 
 This document gives everything that is seen at the ports and registers of
 nrutx, fully enough to verify the block from. The function behind it is in
-the *nrutx specification*. It describes release 1.5, which is release
-1.4.1 with the symbols refusal ECO. Releases 1.3 to 1.4.1 have the ports and
-registers of release 1.2, which is release 1.1 with the push refusal ECO.
-The rows that each ECO changed are listed under the register table and
-under the table of where requests meet.
+the *nrutx specification*. It describes release 1.6. How each release
+changed the ports and registers is kept in the release notes.
 
 Ports
 =====
 
-Every output is driven straight from a register but pusch_ready, which is
-its register ANDed with the inverted clk_core reset, so that it falls as soon
-as rst_n is asserted (see the reset section below). Inputs are timed against
+Every output is driven straight from a register but pusch_ready,
+s_axi_awready, s_axi_wready and s_axi_arready, which are their registers
+ANDed with the inverted clk_core reset, so that they fall as soon as rst_n is
+asserted (see the reset section below). Inputs are timed against
 the clock named in the table and are driven by a BUFx4_ASAP7_75t_L;
 outputs load 10 fF. Budgets are for FULL and keep the same fraction of the
 period in ECO and SHIFT.
@@ -105,6 +103,16 @@ period in ECO and SHIFT.
      - 1
      - a beat is taken on a clk_core edge with pusch_valid and pusch_ready
        both high
+
+The REs are taken in a fixed order, so the MAC can send them without
+watching the block's progress. Each pushed grant takes the REs of its three
+candidate symbols, candidate 0 first, and then, if a decision starts it, of
+its SYMBOLS - 1 live symbols in symbol order. The next grant's REs follow in
+push order. Every candidate and live symbol takes its REs, also when its
+grant is returned or its transmission is aborted before the symbol is
+mapped. Only rst_n changes this. It drops the grants held, and the REs
+after it belong to the next grant pushed. The number of REs of each symbol
+is given in the specification (Mapper).
 
 .. list-table:: AXI4-Lite slave (west edge, upper half, clk_cfg, 1.1 ns each way)
    :header-rows: 1
@@ -393,25 +401,16 @@ push, which is the edge on which bvalid rises with SLVERR. GRANT_CFG resets
 to 0, so after s_axi_aresetn every push is refused until GRANT_CFG is
 written with a legal SYMBOLS.
 
-Release 1.2 changed four rows of the register table:
-
-- FLAGS gained bit 4, PUSH_REFUSED. In release 1.1 bit 4 read 0.
-- GRANT_CFG and CAND_SYM: a push with a reserved SLOT or start symbol is
-  refused. Release 1.1 pushed such a set-up, with an undefined outcome.
-- GRANT_PUSH: the reserved set-up joins the two grants held and the clear
-  strobe as a cause of refusal, and every refusal sets PUSH_REFUSED.
-
-Release 1.5 changed two rows of the register table:
-
-- GRANT_CFG: SYMBOLS 0 and 15 are reserved, and a push while SYMBOLS holds
-  one of them is refused. Release 1.4.1 pushed such a set-up and sent one
-  symbol for 0 and 14 symbols for 15.
-- GRANT_PUSH: SYMBOLS 0 and 15 join the reserved values that refuse a push.
-
-A push can therefore no longer bring SYMBOLS 0 or 15 to the clk_core side.
-The clk_core units still clamp SYMBOLS to the range 1 to 14, because a
-metal-only change cannot take those cells out, but no push reaches the
-clamps now.
+STATUS.GRANT_COUNT counts the grants held. A grant is held from its push
+until it has been returned, ended or aborted and every symbol that takes its
+REs has been mapped (its three candidates, and its live symbols if it
+started). Grants are released in push order. A grant returned after its
+three candidates were mapped, or whose transmission ended, leaves
+GRANT_COUNT two clk_core cycles after the decision or the end, once every
+older grant has been released. A grant returned before its candidates were
+mapped, and an aborted grant, stay held until the REs of their remaining
+symbols have been taken, so they wait for the PUSCH stream. A push while two
+grants are held is refused.
 
 AXI4-Lite transfers
 -------------------
@@ -429,7 +428,9 @@ AXI4-Lite transfers
   response is presented again after the switch. A master must therefore
   not treat a valid that falls during the switch as an error.
 - All ready and valid outputs are low while the register side is in reset
-  (see Resets) and in the switch window (see Mode switch).
+  (see Resets) and in the switch window (see Mode switch). awready, wready
+  and arready are also low while the clk_core side is in reset, and no
+  write or read is completed then.
 
 Mode switch
 -----------
@@ -473,14 +474,18 @@ low for at least:
 
 In test mode the DFE clock is clk_scan, and the widths count its periods.
 
-rst_n stops clk_core and clk_cfg at once. pusch_ready falls at once,
-cfg_phase goes high, and every other output on clk_core or clk_cfg keeps
-the value of the last edge until the clock restarts, so no transfer is taken
-in that time. The clock restarts on the source that mode_eco selects (see
+rst_n stops clk_core and clk_cfg at once. pusch_ready, s_axi_awready,
+s_axi_wready and s_axi_arready fall at once, cfg_phase goes high, and every
+other output on clk_core or clk_cfg keeps the value of the last edge until
+the clock restarts, so no transfer is taken in that time. The clock restarts on the source that mode_eco selects (see
 the specification's clock switch), and clk_cfg ticks on its first edge. The
 clk_core side is reset on the first two clk_core edges after the restart:
 an LBT decision sampled on them is lost, and pusch_ready rises on the third
-edge at the earliest, so the first beat can be taken on the fourth.
+edge at the earliest, so the first beat can be taken on the fourth. The AXI
+readys also stay low until the clk_core side is out of reset, so a write or
+read whose readys had risen on the last clk_cfg edge before rst_n is taken
+after the restart, and a push or twiddle write answered OKAY is carried
+out.
 
 s_axi_aresetn passes a three-stage synchronizer on clk_cfg in both
 directions. Count as edge 1 the first clk_cfg edge at which the pin is
@@ -536,8 +541,13 @@ Where requests meet
        switch, dfe_rst_n)
      - ignored and counted in DECISIONS[31:16]
    * - a second grant pushed while a transmission is in progress
-     - its candidates are computed while slots allow; its decisions are
-       taken after the transmission ends
+     - its candidates are mapped once every live symbol of the
+       transmission has been mapped, and computed while slots allow; its
+       decisions are taken after the transmission ends
+   * - a transmission aborted (dfe_rst_n, mode switch) before all its live
+       symbols are mapped
+     - the remaining live symbols take their REs and are not sent; the
+       grant stays held until they have been mapped
    * - lbt_mask changing while a candidate is mapped
      - the value sampled at the start of that symbol's mapping is used
    * - mode_eco changing during a transmission
@@ -572,12 +582,7 @@ Where requests meet
      - an access offered in the first cycle after the pin is released is
        held by its valid and taken as soon as the logic behind the port
        leaves reset (see Resets); nothing is lost or taken twice
-
-Release 1.2 changed the first GRANT_PUSH row above, which in release 1.1
-set no flag, and added the three GRANT_PUSH rows below it. The
-s_axi_aresetn row is unchanged, and it now also clears PUSH_REFUSED
-because FLAGS is one of the registers it resets.
-
-Release 1.5 added SYMBOLS to the reserved-value GRANT_PUSH row, and added
-the row of a push after s_axi_aresetn, which release 1.4.1 accepted as a
-one-symbol grant with every set-up field at 0.
+   * - rst_n asserted after the clk_cfg edge that raised awready and wready
+       or arready, before the handshake edge
+     - the readys fall with rst_n; the access is held by its valids and
+       taken after the restart, once the clk_core side is out of reset

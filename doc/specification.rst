@@ -13,13 +13,8 @@ cells.
 
 What is seen at the ports and registers is specified in the interface
 document (*nrutx interface*). This document gives the function, the
-arithmetic, the structure and the physical plan of release 1.5. Release 1.2
-added the push refusal to release 1.1, which changes the register side alone
-(see Grant push and its refusal). Release 1.3 implemented release 1.2's
-function again from source, with the hold repair planned around the clock
-tree, and releases 1.4 and 1.4.1 keep that function. Release 1.5 is
-release 1.4.1 with SYMBOLS 0 and 15 added to the reserved values of a push,
-again on the register side alone.
+arithmetic, the structure and the physical plan of release 1.6. The release
+history is kept in the release notes.
 
 Modes and numerology
 ====================
@@ -346,23 +341,47 @@ becomes FREE once its last word has been read.
 Sequencer
 ---------
 
+The PUSCH stream is taken in a fixed order. Each pushed grant takes the REs
+of its three candidate symbols (0, 1, 2) and then, if it starts, of its
+SYMBOLS - 1 live symbols, and the grants follow each other in push order.
+The order therefore depends only on the pushes and on whether each grant
+started, never on when a symbol finishes, on stalls of the stream or on
+CTRL.IFFT_HOLD. Every one of these symbols takes its REs, also when its
+grant is returned or started before the symbol is mapped, and also when the
+transmission is aborted (dfe_rst_n alone or a mode switch). Only rst_n
+drops the grants held, and the stream then continues with the next push.
+
 The sequencer chooses the next symbol to map, in this order:
 
 1. the next candidate of the oldest grant whose candidates are not all
    mapped, if that grant has already started or been returned: the symbol is
    mapped only to take its REs, and is neither transformed nor stored;
-2. the next live symbol of the transmission in progress, while fewer than
-   two of its symbols are READY or in FILL;
+2. the next live symbol of the started grant, while fewer than two of its
+   symbols are READY or in FILL, or, once its transmission has been
+   aborted, mapped only to take its REs;
 3. the next candidate of the oldest grant whose candidates are not all
-   computed.
+   mapped, once every live symbol of a started grant has been chosen.
 
-It starts a symbol only when a target slot is available, the IFFT is idle
-and CTRL.IFFT_HOLD is clear. A grant's candidates are mapped in the order 0,
-1, 2. All three candidates of every pushed grant are mapped and take their
-REs, even when the grant is returned or started before they are mapped,
-so that the PUSCH stream of a grant is always its three candidate symbols
-followed by its live symbols if it starts. A grant is held until its three
-candidates are mapped, even after it was returned.
+A symbol mapped only for its REs needs no slot. Any other symbol starts only
+when a target slot is available. Every symbol waits for the IFFT to be idle
+and for CTRL.IFFT_HOLD to be clear. A grant's candidates are mapped in the
+order 0, 1, 2.
+
+Rule 3 waits for the last live symbol, so the candidates of a grant pushed
+during a transmission are unloaded behind the drains of the last live
+symbols. With the stream offered in time, the third is unloaded behind the
+last drain and is ready when the transmission ends, so the grant can start
+right after it.
+
+A grant is held (STATUS.GRANT_COUNT) from its push until it has been
+returned, ended or aborted and every symbol that it takes REs for has been
+mapped: its three candidates, and its live symbols if it started. Grants
+are released in push order. A returned grant whose candidates were all
+mapped, or a grant whose transmission ended, is released two clk_core cycles
+after the decision or the end, once every older grant has been released. An
+aborted grant and a returned grant whose candidates were still to be mapped
+stay held until the last of their symbols has been mapped, and a push
+meanwhile is refused if two grants are held.
 
 Start selector and decision rule
 --------------------------------
@@ -488,35 +507,22 @@ nothing reaches the clk_core side. Every refusal sets FLAGS.PUSH_REFUSED.
 We judge the reserved values on the registers themselves and not on the
 copy in txctl, because the copy is only made once the push is accepted.
 
-Release 1.1 refused the first and third cases only, and FLAGS had no bit
-for a refusal. Release 1.2 adds the reserved decode and FLAGS bit 4 in
-``regs``, made as the ECO ``push_refusal`` on release 1.1's routed
-database. No row of the internal boundary tables changes. The bench checks
-the change in four runs:
+SYMBOLS 0 and 15 are reserved, so no push brings them to the clk_core
+side. txctl and startsel still clamp SYMBOLS to the range 1 to 14.
 
-- ``axi``: each reserved field alone, the clear strobe, the W1C clear and a
-  legal push right after a refused one;
+The bench checks the refusal in these runs:
+
+- ``axi``: each reserved field alone (SYMBOLS 0 and 15 among them), SYMBOLS
+  0 with slot 25, SYMBOLS 0 with two grants held, the clear strobe, the W1C
+  clear, a legal push right after a refused one, grants of 1 and 14 symbols
+  pushed and sent, and a GRANT_CFG write of SYMBOLS 0 followed at once by a
+  refused push, a legal GRANT_CFG write and an accepted push;
 - ``backtoback``: the refusal with two grants held;
 - ``reset_axi``: a refusal in mid-traffic cleared by s_axi_aresetn, and a
-  refused push queued behind an access in the first cycle after that reset;
+  push in the first cycle after that reset, refused because GRANT_CFG is
+  back at 0;
 - ``lbt``: a push with candidate 0 at symbol 13, the highest legal value, is
   accepted.
-
-Release 1.5 adds one term to the reserved decode in ``regs``, which refuses
-a push while GRANT_CFG.SYMBOLS is 0 or 15. It is made as the ECO
-``symbols_refusal`` on release 1.4.1's routed database. Release 1.4.1
-pushed such a set-up, and txctl and startsel took 0 as 1 and 15 as 14. A
-push can no longer bring SYMBOLS 0 or 15 to the clk_core side. The clamps in
-txctl and startsel stay, because a metal-only change cannot take their cells
-out, but no push reaches their 0 and 15 branches now. The bench checks the
-change in two runs:
-
-- ``axi``: SYMBOLS 0 and 15 each alone, SYMBOLS 0 with slot 25, SYMBOLS 0
-  with two grants held, grants of 1 and 14 symbols pushed and sent, and a
-  GRANT_CFG write of SYMBOLS 0 followed at once by a refused push, a legal
-  GRANT_CFG write and an accepted push;
-- ``reset_axi``: a push in the first cycle after s_axi_aresetn, refused
-  because GRANT_CFG is back at 0.
 
 FIFO and DFE port
 -----------------
@@ -737,7 +743,14 @@ restarts, whatever happened on the last edge.
 
 No port accepts a transfer while the logic behind it is in reset: the AXI
 readys and valids are low while clk_cfg is in reset, pusch_ready is low
-while clk_core is in reset, and no LBT decision is taken then.
+while clk_core is in reset, and no LBT decision is taken then. The AXI
+readys are also low while clk_core is in reset, and a write or read is
+completed only once the core reset has cleared. rst_n can fall just after
+the clk_cfg edge that raised awready and wready, and clk_cfg then stops
+with both high. Without the guard, the first clk_cfg edge after the restart
+would answer the write OKAY while the core reset still held the toggle that
+carries a push or a twiddle write into clk_core, and the write would be
+lost.
 
 Memories
 ========
