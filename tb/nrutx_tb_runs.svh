@@ -205,6 +205,152 @@
     check_flag_cleared_by_w1c(FLAG_ABORT_DFE_RESET);
   endtask
 
+  // TRANSFERS ACROSS RST_N
+  // rst_n falls a fraction of a clk_core cycle after the clk_cfg edge that
+  // raised the readys, so clk_cfg stops with the handshake unfinished and the
+  // master's valids held. The transfer must then finish exactly once after
+  // the restart, and not on the first clk_cfg edge, where the clk_core side
+  // is still in reset.
+  longint restart_cfg_edge;     // clk_cfg edges counted when rst_n was released
+
+  task automatic core_reset_at_readys(input bit write_channel, input real delay_ns, input int beat,
+                                      input string what);
+    real   edge_time;
+    real   release_time;
+    string high_readys;
+
+    begin_wait({"the readys of ", what}, 5000.0);
+    if (write_channel)
+      @(posedge s_axi_awready);
+    else
+      @(posedge s_axi_arready);
+    end_wait();
+    edge_time = $realtime;
+    if (edge_time != rise_time[source] || delay_ns >= period_of(source) / 2.0)
+      bench_fatal($sformatf("%s: rst_n cannot fall %0.3f ns after the clk_cfg edge of the readys", what, delay_ns));
+
+    #(delay_ns);
+    if (write_channel && !(s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready))
+      bench_error($sformatf("%s: the write valids and readys are not all high as rst_n falls", what));
+    if (!write_channel && !(s_axi_arvalid && s_axi_arready))
+      bench_error($sformatf("%s: s_axi_arvalid and s_axi_arready are not both high as rst_n falls", what));
+
+    // the clock engine stops at the falling edge after this
+    core_reset_time = $realtime;
+    rst_n = 1'b0;
+    core_reset_request = 1'b1;
+    $display("%s: rst_n asserted at %0.3f ns, %0.3f ns after the clk_cfg edge that raised the readys of %s",
+             test_name, $realtime, $realtime - edge_time, what);
+
+    // no ready may be high while rst_n is low
+    high_readys = "";
+    release_time = $realtime + 2.5 * dfe_period;
+    #0.001;
+    while ($realtime < release_time) begin
+      if (s_axi_awready && high_readys == "")
+        high_readys = "s_axi_awready";
+      if (s_axi_wready && high_readys == "")
+        high_readys = "s_axi_wready";
+      if (s_axi_arready && high_readys == "")
+        high_readys = "s_axi_arready";
+      @(clock_tick);
+    end
+    if (high_readys != "")
+      bench_error($sformatf("%s: %s is high while rst_n is low", what, high_readys));
+    if (core_state != STOPPED)
+      bench_fatal($sformatf("%s: clk_core did not stop with rst_n", what));
+
+    // the reset empties the skid buffer, and clears the clk_core counters
+    pusch_jump(beat);
+    taken_expected = 0;
+    ignored_expected = 0;
+    returns_expected = 0;
+    ends_expected = 0;
+    symbols_last = 8'h00;
+
+    rst_n = 1'b1;
+    restart_cfg_edge = cfg_edges;
+    begin_wait("clk_core to restart after rst_n", 5000.0);
+    while (!(core_state == RUNNING))
+      @(clock_tick);
+    end_wait();
+    if (source != (mode_eco ? SR : PLL))
+      bench_error("clk_core restarted on the wrong pin after rst_n");
+  endtask
+
+  task automatic write_across_core_reset(input logic [11:0] addr, input logic [31:0] data, input real delay_ns,
+                                         input int beat, input string what);
+    int ticket;
+    int writes_before;
+    writes_before = w_done;
+    ticket = post_write(addr, data, 4'hF);
+    core_reset_at_readys(1'b1, delay_ns, beat, what);
+    wait_write(ticket);
+    check_response(ticket, OKAY);
+    if (w_edge[ticket % QUEUE] <= restart_cfg_edge + 1)
+      bench_error($sformatf("%s: taken on the first clk_cfg edge after the restart, with the clk_core side in reset", what));
+    wait_core_edges(32);
+    if (w_done != writes_before + 1)
+      bench_error($sformatf("%s: %0d responses, expected one", what, w_done - writes_before));
+  endtask
+
+  task automatic read_across_core_reset(input logic [11:0] addr, input real delay_ns, input int beat,
+                                        input string what, output logic [31:0] data);
+    int ticket;
+    int reads_before;
+    reads_before = r_done;
+    ticket = post_read(addr);
+    core_reset_at_readys(1'b0, delay_ns, beat, what);
+    wait_read(ticket);
+    data = r_data[ticket % QUEUE];
+    if (r_edge[ticket % QUEUE] <= restart_cfg_edge + 1)
+      bench_error($sformatf("%s: taken on the first clk_cfg edge after the restart, with the clk_core side in reset", what));
+    wait_core_edges(32);
+    if (r_done != reads_before + 1)
+      bench_error($sformatf("%s: %0d answers, expected one", what, r_done - reads_before));
+  endtask
+
+  // Grant g is pushed and its candidates computed, then a STATUS read
+  // across rst_n must give the restarted block, which holds no grant. The
+  // grant is then pushed again across rst_n, and that push must be held and
+  // its grant sent as usual.
+  task automatic grant_across_core_resets(input int g);
+    logic [31:0] status;
+    longint      total;
+
+    push_grant(g);
+    wait_candidates(g);
+    reg_expect(STATUS_ADDR, 32'h0000_0174, 32'h0000_0376, "STATUS with one grant waiting and three candidates ready");
+    read_across_core_reset(STATUS_ADDR, 0.2, g_beat_base[g], "a STATUS read", status);
+    if ((status & 32'h0000_0376) != 32'h0)
+      bench_error($sformatf("a STATUS read across rst_n gives 0x%08h, expected no grant, slot or transmission",
+                            status));
+    reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0376, "STATUS after rst_n dropped a waiting grant");
+    check_decisions("DECISIONS after rst_n dropped a waiting grant");
+
+    read_symbols(total);
+    symbol_base[g] = total;
+    write_across_core_reset(GRANT_PUSH_ADDR, 32'h1, 0.1, g_beat_base[g], "a GRANT_PUSH");
+    $display("%s: grant %0d pushed across rst_n at %0.3f ns", test_name, g, $realtime);
+    poll(STATUS_ADDR, 32'h0000_0300, 32'h0000_0100, 5000.0, "STATUS.GRANT_COUNT after the push across rst_n");
+  endtask
+
+  // With the IFFT held, a twiddle entry is written wrong and then right
+  // across rst_n. The first grant's transforms use every entry, so its
+  // samples show whether the second write reached the twiddle macros.
+  task automatic twiddle_across_core_reset();
+    int index;
+    index = 200;
+    reg_write(CTRL_ADDR, 32'h1);
+    poll(STATUS_ADDR, 32'h1, 32'h1, 50000.0, "STATUS.IFFT_STOPPED with the hold set");
+    reg_write(TWIDDLE_ADDR + 12'(4 * index), ~twiddle_mem[index][31:0], OKAY);
+    write_across_core_reset(TWIDDLE_ADDR + 12'(4 * index), twiddle_mem[index][31:0], 0.3, g_beat_base[0],
+                            "a twiddle window write");
+    reg_expect(CTRL_ADDR, 32'h1, 32'hFFFF_FFFF, "CTRL kept through rst_n");
+    reg_expect(STATUS_ADDR, 32'h1, 32'h0000_0377, "STATUS after rst_n with the IFFT held");
+    reg_write(CTRL_ADDR, 32'h0);
+  endtask
+
   // LATE LIVE SYMBOL
   // The PUSCH source stops until a strobe finds the FIFO empty, and then
   // resumes, so a live symbol reaches the DFE port late and must carry on
@@ -666,6 +812,8 @@
     load_twiddles();
     if (test_name == "axi")
       register_access_checks();
+    if (test_name == "axi")
+      twiddle_across_core_reset();
 
     measure = (test_name == "workload" || test_name == "eco");
     figure = (test_name == "eco") ? "eco_symbol_cycles" : "symbol_cycles";
@@ -686,7 +834,9 @@
       if (test_name == "axi" && g == 0) begin
         reserved_pushes_refused(g);
         refused_then_legal_push(g);
-      end else
+      end else if (test_name == "reset_core" && g == 1)
+        grant_across_core_resets(g);
+      else
         push_grant(g);
       if (test_name == "axi" && g == 1)
         symbols_zero_with_two_grants(g);
