@@ -4,6 +4,11 @@
   localparam int MODE_SHIFT = 2;
   localparam int MAX_BEATS = 1 << 16;
   localparam int MAX_SAMPLES = 1 << 18;
+  localparam int INTERRUPTION_NONE = 0;
+  localparam int STALL_PUSCH = 1;
+  localparam int HOLD_IFFT = 2;
+  localparam int ABORT_DFE_RESET = 3;
+  localparam int ABORT_MODE = 4;
 
   logic [32:0] twiddle_mem [0:255];          // bit 32 marks a missing line
   logic [31:0] grant_mem [0:MAX_GRANTS*32-1];
@@ -35,6 +40,10 @@
   int          g_mode [MAX_GRANTS];
   int          g_live [MAX_GRANTS];
   int          g_stall [MAX_GRANTS];       // DFE samples after which the PUSCH source stops, 0 for none
+  bit          g_early_push [MAX_GRANTS];  // pushed while the grant before waits for its decision
+  int          g_interruption [MAX_GRANTS];
+  int          g_interruption_start [MAX_GRANTS]; // ns after the decision
+  int          g_interruption_length [MAX_GRANTS];
   int          g_beat_base [MAX_GRANTS];
   int          g_sample_base [MAX_GRANTS];
 
@@ -152,6 +161,15 @@
       g_mode[g] = grant_mem[word + 24];
       g_live[g] = grant_mem[word + 25];
       g_stall[g] = grant_mem[word + 26];
+      g_early_push[g] = grant_mem[word + 27][0];
+      g_interruption[g] = grant_mem[word + 28];
+      g_interruption_start[g] = grant_mem[word + 29];
+      g_interruption_length[g] = grant_mem[word + 30];
+      if (g_early_push[g] && g == 0)
+        bench_fatal("grant 0 in the case file is pushed before the decision of a grant before it");
+      if (g_interruption[g] > ABORT_MODE || (g_interruption[g] != INTERRUPTION_NONE && (g_outcome[g] > 2 || g_live[g] < 2)))
+        bench_fatal($sformatf("grant %0d: interruption %0d in the case file needs a started grant with two live symbols or more",
+                              g, g_interruption[g]));
       if (setup_reserved(g_cfg[g], g_cand_sym[g]))
         bench_fatal($sformatf("grant %0d: GRANT_CFG 0x%08h, CAND_SYM 0x%08h in the case file is a set-up that a push refuses",
                               g, g_cfg[g], g_cand_sym[g]));

@@ -243,16 +243,162 @@
     check_flag_cleared_by_w1c(FLAG_UNDERFLOW);
   endtask
 
-  // An abort can leave beats of the aborted grant unused. Once the block is
-  // idle the stream moves on to the next grant's first beat.
-  task automatic realign_after_abort(input int g);
-    quiesce();
-    if (g + 1 < grant_total && pusch_next < g_beat_base[g + 1]) begin
-      $display("%s: %0d beats of grant %0d were not taken after the abort", test_name,
-               g_beat_base[g + 1] - pusch_next, g);
-      pusch_jump(g_beat_base[g + 1]);
+  // The live symbols that an abort left unmapped still take their beats, so
+  // once the block is idle the stream stands at the next grant's first beat.
+  // The skid buffer may already hold two beats of that grant.
+  task automatic stream_after_abort(input int g);
+    int next_beat;
+    wait_idle($sformatf("the live symbols of grant %0d after its abort", g));
+    next_beat = (g + 1 < grant_total) ? g_beat_base[g + 1] : beat_total;
+    if (pusch_next < next_beat || pusch_next > next_beat + 2)
+      bench_error($sformatf("grant %0d: %0d PUSCH beats taken once the block is idle after its abort, the next grant begins at beat %0d",
+                            g, pusch_next, next_beat));
+  endtask
+
+  // STREAM ORDER ACROSS GRANTS
+  real    decision_time;        // falling edge after the clk_core edge that took the last decision
+  longint decisions_timed;
+
+  initial begin
+    decision_time = 0.0;
+    decisions_timed = 0;
+    forever begin
+      @(core_tick);
+      if (lbt_sent != decisions_timed) begin
+        decisions_timed = lbt_sent;
+        decision_time = $realtime;
+      end
     end
-    reg_write(CTRL_ADDR, 32'h0);
+  end
+
+  // Beats taken by the candidates and the first live symbols of a started
+  // grant. DMRS symbols take none.
+  function automatic int beats_through(input int g, input int live);
+    int data_symbols;
+    int counted;
+    int symbol;
+    data_symbols = 0;
+    counted = 0;
+    for (int k = 0; k < 3 + g_live[g]; k++) begin
+      symbol = (k < 3) ? start_symbol(g, k) : (start_symbol(g, grant_result[g]) + k - 2) % 14;
+      if (!g_dmrs_cfg[g][symbol]) begin
+        data_symbols++;
+        if (k < 3 + live)
+          counted++;
+      end
+    end
+    return (data_symbols == 0) ? 0 : g_beats[g] / data_symbols * counted;
+  endfunction
+
+  // Grant g goes in while grant g - 1 holds its three candidates and waits
+  // for its decision, so that the live symbols of g - 1 and the candidates
+  // of g both wait for the IFFT once g - 1 starts.
+  task automatic push_before_decision(input int g);
+    if (g >= 2)
+      wait_grant_phase(g - 2, G_DONE, "the end of its transmission, to free a grant copy");
+    poll(STATUS_ADDR, 32'h0000_0070, 32'h0000_0070, 200000.0,
+         $sformatf("STATUS.SLOT_READY with the three candidates of grant %0d", g - 1));
+    push_grant(g);
+    reg_expect(STATUS_ADDR, 32'h0000_0274, 32'h0000_0376,
+               $sformatf("STATUS with grant %0d pushed behind grant %0d and its three candidates", g, g - 1));
+  endtask
+
+  // After an abort the grant stays held until its live symbols not yet
+  // mapped have taken their beats.
+  task automatic grant_held_until_mapped(input int g);
+    logic [31:0] status;
+    int          last_beat;
+    bit          held_seen;
+    real         deadline;
+    last_beat = g_beat_base[g] + g_beats[g];
+    held_seen = 1'b0;
+    deadline = $realtime + 100000.0;
+    forever begin
+      reg_read(STATUS_ADDR, status);
+      if (status[9:8] == 2'd0)
+        break;
+      if (pusch_next < last_beat)
+        held_seen = 1'b1;
+      if ($realtime > deadline)
+        bench_fatal($sformatf("grant %0d: STATUS.GRANT_COUNT still %0d after its abort, %0d PUSCH beats taken of %0d",
+                              g, status[9:8], pusch_next, last_beat));
+      wait_core_edges(32);
+    end
+    if (pusch_next < last_beat)
+      bench_error($sformatf("grant %0d: STATUS.GRANT_COUNT fell to 0 after its abort with %0d PUSCH beats taken, its live symbols end at beat %0d",
+                            g, pusch_next, last_beat));
+    else if (!held_seen)
+      bench_error($sformatf("grant %0d: STATUS.GRANT_COUNT never showed the aborted grant held with beats still to take", g));
+    else
+      $display("%s: grant %0d: held after its abort until its live symbols took beat %0d", test_name, g, last_beat - 1);
+  endtask
+
+  task automatic abort_by_dfe_reset(input int g);
+    dfe_rst_n = 1'b0;
+    $display("%s: dfe_rst_n asserted at %0.3f ns, %0d samples of grant %0d presented",
+             test_name, $realtime, dfe_seen[g], g);
+    dfe_abort(3);
+    replace_end(g, ABORTED);
+    ends_expected--;
+    aborted[g] = 1'b1;
+    flags_expected[FLAG_ABORT_DFE_RESET] = 1'b1;
+    #(3.0 * dfe_period);
+    dfe_rst_n = 1'b1;
+    grant_held_until_mapped(g);
+    wait_grant_phase(g, G_DONE, "the ABORTED event after dfe_rst_n");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0002, "STATUS.TX_ACTIVE after the abort");
+    check_flag_cleared_by_w1c(FLAG_ABORT_DFE_RESET);
+  endtask
+
+  // The interruption of grant g, timed from its decision, must land once live
+  // symbol 1 has taken its beats and before live symbol 2 takes any.
+  task automatic interrupt_after_decision(input int g);
+    real start;
+    int  live_end;
+
+    // a grant pushed behind this one maps its candidates with its own mask,
+    // and they are unloaded after this grant's symbols
+    if (g + 1 < grant_total && g_early_push[g + 1]) begin
+      lbt_mask_value = g_mask[g + 1];
+      symbol_base[g + 1] = symbol_base[g] + grant_symbols(g);
+    end
+    if (g_interruption[g] == INTERRUPTION_NONE)
+      return;
+
+    start = decision_time + g_interruption_start[g];
+    if ($realtime > start)
+      bench_error($sformatf("grant %0d: the interruption was due %0d ns after the decision, the sequence came %0.0f ns late",
+                            g, g_interruption_start[g], $realtime - start));
+    else
+      #(start - $realtime);
+    live_end = g_beat_base[g] + beats_through(g, 1);
+    if (pusch_next < live_end || pusch_next > live_end + 2)
+      bench_error($sformatf("grant %0d: %0d PUSCH beats taken at the interruption, live symbol 1 ends at beat %0d",
+                            g, pusch_next, live_end));
+
+    case (g_interruption[g])
+      STALL_PUSCH: begin
+        pusch_stalled = 1'b1;
+        $display("%s: PUSCH source stopped at %0.3f ns for %0d ns, %0d beats taken", test_name, $realtime,
+                 g_interruption_length[g], pusch_next);
+        #(g_interruption_length[g]);
+        pusch_stalled = 1'b0;
+      end
+      HOLD_IFFT: begin
+        reg_write(CTRL_ADDR, 32'h1);
+        $display("%s: CTRL.IFFT_HOLD set at %0.3f ns for %0d ns, %0d beats taken", test_name, $realtime,
+                 g_interruption_length[g], pusch_next);
+        #(start + g_interruption_length[g] - $realtime);
+        reg_write(CTRL_ADDR, 32'h0);
+      end
+      ABORT_DFE_RESET:
+        abort_by_dfe_reset(g);
+      default:
+        fork
+          mode_abort_in_traffic(g);
+          grant_held_until_mapped(g);
+        join
+    endcase
   endtask
 
   // MODE SWITCH WITH TRAFFIC
@@ -678,20 +824,21 @@
 
     // the axi run pushes its second grant while the first is sent, to hold two
     for (int g = 0; g < grant_total; g++) begin
-      wait_before_push(g, overlap || test_name == "axi");
-      if (g > 0 && aborted[g - 1] && dfe_hit)
-        realign_after_abort(g - 1);
+      if (!g_early_push[g])
+        wait_before_push(g, overlap || test_name == "axi");
+      if (g > 0 && aborted[g - 1] && (dfe_hit || g_interruption[g - 1] >= ABORT_DFE_RESET))
+        stream_after_abort(g - 1);
       if (measure && g == 0)
         clear_work_cycles();
       if (test_name == "axi" && g == 0) begin
         reserved_pushes_refused(g);
         refused_then_legal_push(g);
-      end else
+      end else if (!g_early_push[g])
         push_grant(g);
       if (test_name == "axi" && g == 1)
         symbols_zero_with_two_grants(g);
 
-      if (overlap && g > 0 && grant_phase[g - 1] < G_DONE) begin
+      if (overlap && g > 0 && grant_phase[g - 1] < G_DONE && !g_early_push[g]) begin
         two_grants_refuse_push();
         candidates_during_drain(g);
       end
@@ -703,7 +850,10 @@
       if (test_name == "axi" && g == 0)
         window_during_transform(g);
 
+      if (g + 1 < grant_total && g_early_push[g + 1])
+        push_before_decision(g + 1);
       run_decisions(g);
+      interrupt_after_decision(g);
 
       if (measure && g == 0)
         measure_symbol_cycles(g, figure);
