@@ -20,6 +20,11 @@ EARLY = 1 << 8
 MODE_FULL = 0
 MODE_ECO = 1
 MODE_SHIFT = 2
+INTERRUPTION_NONE = 0
+STALL_PUSCH = 1
+HOLD_IFFT = 2
+ABORT_DFE_RESET = 3
+ABORT_MODE = 4
 
 
 def timer(size, symbol, extension):
@@ -33,14 +38,19 @@ class Case:
     mode is the clock mode of the transmission (MODE_SHIFT for test mode), by default the one that matches the size.
     stall, when set, is the number of this grant's DFE samples after which the bench stops offering PUSCH beats
     until the DFE port shows a late sample.
+    early_push pushes the grant while the one before holds its three candidates and waits for its decision.
+    interruption is (kind, start_ns, length_ns), timed from the decision that starts the grant: the PUSCH source
+    stopped, CTRL.IFFT_HOLD set, or the transmission aborted by dfe_rst_n or a mode switch (no length).
     """
 
-    def __init__(self, grant, decisions, mask=0b11, mode=None, stall=0):
+    def __init__(self, grant, decisions, mask=0b11, mode=None, stall=0, early_push=False, interruption=None):
         self.grant = grant
         self.decisions = decisions
         self.mask = mask
         self.mode = mode if mode is not None else (MODE_ECO if grant.size == ECO else MODE_FULL)
         self.stall = stall
+        self.early_push = early_push
+        self.interruption = interruption if interruption is not None else (INTERRUPTION_NONE, 0, 0)
 
 
 def full(**fields):
@@ -52,6 +62,37 @@ def eco(**fields):
 
 
 # RUNS
+
+def order_pairs(first_slot):
+    # Each second grant is pushed while the one before waits for its decision with three candidates ready, so
+    # the started grant's live symbols and the next grant's candidates compete for the IFFT. Each decision
+    # starts with no extension. The first pair runs with the PUSCH stream as it is, the next two stop it for
+    # 36 us from 2.5 us after the decision, once live symbol 1 has its REs, and the last pair holds the IFFT
+    # for that time instead. The six-symbol grants have live symbols left when the stream resumes
+    stall = (STALL_PUSCH, 2500, 36000)
+    hold = (HOLD_IFFT, 2500, 36000)
+    pairs = [(4, 1, None, 0b00001), (4, 0, stall, 0b00001), (6, 2, stall, 0b10000), (6, 1, hold, 0b00100)]
+    cases = []
+    for index, (symbols, candidate, interruption, interlaces) in enumerate(pairs):
+        slot = first_slot + 2 * index
+        started = full(interlaces=0b11111, symbols=symbols, slot=slot, candidates=(1, 3, 5), n_id=1300 + index,
+                       amp=12000)
+        following = full(interlaces=interlaces, symbols=1, slot=slot + 1, candidates=(2, 6, 10),
+                         dmrs_symbols=1 << 6, n_id=1310 + index, amp=12000)
+        cases.append(Case(started, [Decision(candidate, 0b11, timer(FULL, started.candidates[candidate], 0))],
+                          interruption=interruption))
+        cases.append(Case(following, [Decision(index % 3, 0b11, timer(FULL, following.candidates[index % 3], 400))],
+                          early_push=True))
+    return cases
+
+
+def abort_pair(kind, candidate, slot, following):
+    # a four-symbol grant aborted 3 us after its decision, with live symbol 1 mapped and live symbols 2 and 3
+    # not, then a one-symbol grant whose candidates take the beats after the aborted grant's last live symbol
+    hit = full(interlaces=0b11111, symbols=4, slot=slot, candidates=(2, 4, 6), n_id=1400 + slot, amp=12000)
+    decision = Decision(candidate, 0b11, timer(FULL, hit.candidates[candidate], 0))
+    return [Case(hit, [decision], interruption=(kind, 3000, 0)), following]
+
 
 def run_workload():
     # sustained FULL traffic: candidate 0 busy, candidate 1 starts at symbol 4 and four live symbols follow
@@ -76,11 +117,13 @@ def run_modeswitch():
                  amp=12000, pass_shift=[1, 1, 1, 1, 1])
     third = full(interlaces=0b10100, symbols=1, slot=2, candidates=(1, 2, 3), n_id=65535, n_scid=1,
                  pass_shift=[1, 1, 1, 1, 1, 1], unload_shift=1)
+    # then a switch to ECO aborts a FULL grant before its live symbols 2 and 3 are mapped
+    after_abort = eco(interlaces=0b11111, symbols=1, slot=4, candidates=(1, 3, 5), n_id=1404, amp=12000)
     return [
         Case(first, [Decision(0, 0b11, timer(FULL, 0, 0))]),
         Case(second, [Decision(0, 0b01, timer(ECO, 3, 500))]),
         Case(third, [Decision(1, 0b11, timer(FULL, 2, 1200))]),
-    ]
+    ] + abort_pair(ABORT_MODE, 2, 3, Case(after_abort, [Decision(0, 0b01, timer(ECO, 1, 300))], mask=0b01))
 
 
 def run_lbt():
@@ -143,7 +186,7 @@ def run_backtoback():
         Case(third, [Decision(1, 0b10, timer(FULL, 7, 10)), Decision(2, 0b11, timer(FULL, 8, 0))]),
         Case(smaller, [Decision(0, 0b10, timer(ECO, 9, 10)), Decision(2, 0b01, timer(ECO, 11, 600))], mask=0b01),
         Case(larger, [Decision(2, 0b11, timer(FULL, 13, 300))]),
-    ]
+    ] + order_pairs(10)
 
 
 def reset_run(size, shifts, slot):
@@ -168,7 +211,10 @@ def run_reset_axi():
 
 
 def run_reset_dfe():
-    return reset_run(FULL, FULL_SHIFTS, 14)
+    # then dfe_rst_n, held for three clk_dfe cycles, aborts a grant before its live symbols 2 and 3 are mapped
+    after_abort = full(interlaces=0b11111, symbols=1, slot=17, candidates=(1, 3, 5), n_id=1417, amp=12000)
+    return reset_run(FULL, FULL_SHIFTS, 14) + abort_pair(ABORT_DFE_RESET, 0, 16,
+                                                         Case(after_abort, [Decision(1, 0b11, timer(FULL, 3, 500))]))
 
 
 def run_axi():
@@ -238,10 +284,9 @@ RUNS = [
 
 # GENERATION
 
-# PUSCH beats are written in grant order. That is the block's own order when
-# every grant has one symbol, or when the grant after one with live symbols is
-# pushed once the earlier grant has ended or been returned, because the
-# sequencer puts live symbols ahead of the next grant's candidates.
+# PUSCH beats are written in grant order, each grant's three candidates and
+# then its live symbols if it starts. The sequencer maps every live symbol of a
+# started grant, even after an abort, before any candidate of the next grant.
 
 def random_beats(rng, count):
     values = rng.integers(-32768, 32768, (2 * count, 2)).tolist()
@@ -267,7 +312,8 @@ def grant_record(case, outcome, beats, samples, extension):
             words += [0, 0, 0]
     started = outcome != model.OUTCOME_RETURNED
     words += [outcome, beats, len(samples), extension if started else 0, case.mode,
-              grant.length - 1 if started else 0, case.stall]
+              grant.length - 1 if started else 0, case.stall, int(case.early_push)]
+    words += list(case.interruption)
     words += [0] * (RECORD_WORDS - len(words))
     return words
 
