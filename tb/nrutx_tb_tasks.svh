@@ -485,22 +485,6 @@
     reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0376, "STATUS after an early return (no grant, no slot ready)");
   endtask
 
-  // Hold the IFFT and wait until the mapper, IFFT and unload are idle.
-  task automatic quiesce();
-    logic [31:0] work_before;
-    logic [31:0] work_after;
-    reg_write(CTRL_ADDR, 32'h1);
-    poll(STATUS_ADDR, 32'h1, 32'h1, 50000.0, "STATUS.IFFT_STOPPED");
-    reg_read(WORK_CYCLES_ADDR, work_before);
-    forever begin
-      wait_core_edges(256);
-      reg_read(WORK_CYCLES_ADDR, work_after);
-      if (work_after == work_before)
-        break;
-      work_before = work_after;
-    end
-  endtask
-
   // FINAL CHECKS
   task automatic final_checks();
     begin_wait("the remaining grant events", 2000000.0);
