@@ -5,8 +5,9 @@ Design review
 The plan was reviewed against the requirements before design work, in
 three independent passes: ordinary operation, limits and mode changes, and
 budgets. A second reading of the plan and the requirements added DR-14 to
-DR-19, the comparison of the documents with the built RTL added DR-20, and the
-mode switch check found DR-21. Each finding below was worked as a concrete case. The plan and the
+DR-19, the comparison of the documents with the built RTL added DR-20, the
+mode switch check found DR-21, and cases worked at the PUSCH and AXI ports of
+release 1.5 found DR-22 to DR-24. Each finding below was worked as a concrete case. The plan and the
 specification were fixed for every finding, and each has the test or run
 that shows it. The outcome column gives the latest result and the commit of the bench
 run (``signoff run --only lock,design,bench``) that gave it.
@@ -201,3 +202,40 @@ run (``signoff run --only lock,design,bench``) that gave it.
        reverse); scripts/check_modeswitch with overlapped pushes; txctl
        unit tests 11 and 12
      - failed before 26076ec; passes at f1d7afa
+   * - DR-22
+     - Grant A (four symbols) starts while grant B is held behind it. The
+       sequencer takes A's live symbols 1 and 2, B's candidate 0 and then
+       A's live symbol 3, but after a 36 us stall of the PUSCH stream it
+       takes A's three live symbols first. The MAC cannot know which, so
+       REs land in the wrong symbol.
+     - serious
+     - Every live symbol of a started grant is chosen before any candidate
+       of the next grant, so the stream is each grant's candidates and then
+       its live symbols, in push order.
+     - bench run ``backtoback``: pairs pushed before the first decision,
+       with no stall, a 36 us stall at four and six symbols, and a 36 us
+       CTRL.IFFT_HOLD
+     - fails on release 1.5's txctl (all but the four-symbol stall);
+       passes at the commit of release 1.6
+   * - DR-23
+     - A transmission aborted by dfe_rst_n or a mode switch before its
+       live symbols 2 and 3 are mapped drops them, so the next grant takes
+       their REs and the stream stays shifted until rst_n.
+     - serious
+     - The live symbols not yet mapped are mapped for their REs only, and
+       the grant stays held until then.
+     - bench runs ``reset_dfe`` and ``modeswitch`` (both): a four-symbol
+       grant aborted 3 us after its decision, then a one-symbol grant; the
+       stream must stand at the next grant's first beat
+     - fails on release 1.5's txctl; passes at the commit of release 1.6
+   * - DR-24
+     - rst_n falls 0.1 to 0.3 ns after the clk_cfg edge that raised
+       awready and wready for a GRANT_PUSH or a twiddle write. The first
+       clk_cfg edge after the restart answers it OKAY while the core reset
+       holds the toggle to clk_core, and the write is lost.
+     - serious
+     - The AXI readys and the commit of a write or read wait until the
+       core reset has cleared.
+     - bench runs ``reset_core`` (STATUS read and GRANT_PUSH across rst_n)
+       and ``axi`` (twiddle write across rst_n)
+     - fails on release 1.5's regs; passes at the commit of release 1.6
