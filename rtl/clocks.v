@@ -14,6 +14,7 @@ module clocks (
   output clk_cfg,
   output clk_dfe_int,
   output core_rst,
+  output cfg_core_rst,
   output cfg_rst,
   output dfe_rst,
   output core_rst_dfe,
@@ -54,6 +55,7 @@ module clocks (
   reg  sr_started;
   reg  core_rst_reg;
   reg  cfg_enable;         // clk_cfg gate enable, also the cfg_phase port
+  reg  cfg_core_rst_reg;   // core_rst on clk_cfg, for the AXI readys
   reg  [1:0] state;
   reg  target_eco;
   reg  [1:0] guard;
@@ -168,8 +170,19 @@ module clocks (
     .gclk        (clk_cfg)
   );
 
-  assign cfg_phase = cfg_enable;
-  assign core_rst  = core_rst_reg;
+  // The AXI readys must be low on the first clk_cfg edge after a restart,
+  // while core_rst is still high, so rst_n sets this copy at once. It then
+  // follows core_rst on clk_cfg, which keeps the readys on clk_cfg paths.
+  always @(posedge clk_cfg or negedge rst_n) begin
+    if (!rst_n)
+      cfg_core_rst_reg <= 1'b1;
+    else
+      cfg_core_rst_reg <= core_rst_reg;
+  end
+
+  assign cfg_phase    = cfg_enable;
+  assign core_rst     = core_rst_reg;
+  assign cfg_core_rst = cfg_core_rst_reg;
 
   // RESETS
   reset_sync u_cfg_reset_sync (

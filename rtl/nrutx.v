@@ -66,6 +66,7 @@ module nrutx (
   wire         clk_cfg;
   wire         clk_dfe_int;
   wire         core_rst;
+  wire         cfg_core_rst;
   wire         cfg_rst;
   wire         dfe_rst;
   wire         core_rst_dfe;
@@ -160,6 +161,7 @@ module nrutx (
     .clk_cfg       (clk_cfg),
     .clk_dfe_int   (clk_dfe_int),
     .core_rst      (core_rst),
+    .cfg_core_rst  (cfg_core_rst),
     .cfg_rst       (cfg_rst),
     .dfe_rst       (dfe_rst),
     .core_rst_dfe  (core_rst_dfe),
@@ -176,6 +178,7 @@ module nrutx (
     .cfg_rst           (cfg_rst),
     .switch_hold       (switch_hold),
     .core_rst          (core_rst),
+    .cfg_core_rst      (cfg_core_rst),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
     .s_axi_awaddr      (s_axi_awaddr),

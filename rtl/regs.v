@@ -4,6 +4,7 @@ module regs (
   input             cfg_rst,
   input             switch_hold,
   input             core_rst,
+  input             cfg_core_rst,     // core_rst, set at once by rst_n
   input             s_axi_awvalid,
   output            s_axi_awready,
   input      [11:0] s_axi_awaddr,
@@ -159,11 +160,11 @@ module regs (
   // Address and data are captured when both valids are seen and the readys
   // are raised; AXI holds them until the handshake on the next edge. rst_n
   // can fall between those edges, and clk_cfg then stops with the readys
-  // high, so both the readys and the commit also wait for core_rst to clear.
-  // Otherwise the first edge after the restart would answer a write whose
-  // toggle the clk_core reset still holds.
-  assign accept_write   = s_axi_awvalid & s_axi_wvalid & ~write_ready & ~b_pending & ~switch_hold & ~core_rst;
-  assign commit_write   = write_ready & ~core_rst & s_axi_awvalid & s_axi_wvalid;
+  // high, so the readys and the commit wait until the core reset has
+  // cleared. Otherwise the first edge after the restart would answer a write
+  // whose toggle the clk_core reset still holds.
+  assign accept_write   = s_axi_awvalid & s_axi_wvalid & ~write_ready & ~b_pending & ~switch_hold & ~cfg_core_rst;
+  assign commit_write   = write_ready & ~cfg_core_rst & s_axi_awvalid & s_axi_wvalid;
   assign b_pending_next = (b_pending & ~(b_valid & s_axi_bready)) | commit_write;
 
   always @(posedge clk_cfg) begin
@@ -293,8 +294,8 @@ module regs (
   end
 
   // READ HANDSHAKE
-  assign accept_read    = s_axi_arvalid & ~read_ready & ~r_pending & ~switch_hold & ~core_rst;
-  assign commit_read    = read_ready & ~core_rst & s_axi_arvalid;
+  assign accept_read    = s_axi_arvalid & ~read_ready & ~r_pending & ~switch_hold & ~cfg_core_rst;
+  assign commit_read    = read_ready & ~cfg_core_rst & s_axi_arvalid;
   assign r_pending_next = (r_pending & ~(r_valid & s_axi_rready)) | commit_read;
 
   assign read_in_block = read_word[9:4] == 6'd0;
@@ -371,11 +372,11 @@ module regs (
   end
 
   // OUTPUTS
-  assign s_axi_awready     = write_ready & ~core_rst;
-  assign s_axi_wready      = write_ready & ~core_rst;
+  assign s_axi_awready     = write_ready & ~cfg_core_rst;
+  assign s_axi_wready      = write_ready & ~cfg_core_rst;
   assign s_axi_bvalid      = b_valid;
   assign s_axi_bresp       = b_resp;
-  assign s_axi_arready     = read_ready & ~core_rst;
+  assign s_axi_arready     = read_ready & ~cfg_core_rst;
   assign s_axi_rvalid      = r_valid;
   assign s_axi_rdata       = r_data;
   assign s_axi_rresp       = RESP_OKAY;

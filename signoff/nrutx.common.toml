@@ -55,8 +55,8 @@ reason = "rst_n is released into clk_pll through three stages before either enab
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_clocks.pll_stage0", "u_clocks.pll_enable", "u_clocks.pll_started", "u_clocks.sr_stage0", "u_clocks.sr_enable", "u_clocks.sr_started", "u_clocks.core_rst_reg", "u_clocks.cfg_enable"]
-reason = "rst_n clears the switch registers and sets core_rst_reg and cfg_enable. At its release clk_pll and clk_sr still run, and the switch registers on their falling edges are safe because each D input equals its reset value until restart_go rises, three falling clk_pll edges later. core_rst_reg takes the inverted started flags, which are still low, so its D input equals its reset value too. cfg_enable sees no edge in functional mode, because clk_core is stopped while both enables are low. In test mode clk_core is clk_scan, and cfg_enable then takes test_mode, its reset value"
+to = ["u_clocks.pll_stage0", "u_clocks.pll_enable", "u_clocks.pll_started", "u_clocks.sr_stage0", "u_clocks.sr_enable", "u_clocks.sr_started", "u_clocks.core_rst_reg", "u_clocks.cfg_enable", "u_clocks.cfg_core_rst_reg"]
+reason = "rst_n clears the switch registers and sets core_rst_reg, cfg_enable and cfg_core_rst_reg. At its release clk_pll and clk_sr still run, and the switch registers on their falling edges are safe because each D input equals its reset value until restart_go rises, three falling clk_pll edges later. core_rst_reg takes the inverted started flags, which are still low, so its D input equals its reset value too. cfg_enable sees no edge in functional mode, because clk_core is stopped while both enables are low. In test mode clk_core is clk_scan, and cfg_enable then takes test_mode, its reset value. cfg_core_rst_reg on clk_cfg likewise sees no edge in functional mode, and in test mode it takes core_rst_reg, which is still 1"
 
 [[crossing]]
 scheme = "reset"

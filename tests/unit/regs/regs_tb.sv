@@ -15,6 +15,7 @@ module regs_tb;
   wire clk_cfg;
   wire clk_dfe_int;
   wire core_rst;
+  wire cfg_core_rst;
   wire cfg_rst;
   wire dfe_rst;
   wire core_rst_dfe;
@@ -52,6 +53,7 @@ module regs_tb;
     .clk_cfg       (clk_cfg),
     .clk_dfe_int   (clk_dfe_int),
     .core_rst      (core_rst),
+    .cfg_core_rst  (cfg_core_rst),
     .cfg_rst       (cfg_rst),
     .dfe_rst       (dfe_rst),
     .core_rst_dfe  (core_rst_dfe),
@@ -123,6 +125,7 @@ module regs_tb;
     .cfg_rst           (cfg_rst),
     .switch_hold       (switch_hold),
     .core_rst          (core_rst),
+    .cfg_core_rst      (cfg_core_rst),
     .s_axi_awvalid     (awvalid),
     .s_axi_awready     (awready),
     .s_axi_awaddr      (awaddr),
