@@ -11,9 +11,11 @@ Ports
 =====
 
 Every output is driven straight from a register but pusch_ready,
-s_axi_awready, s_axi_wready and s_axi_arready, which are their registers
-ANDed with the inverted clk_core reset, so that they fall as soon as rst_n is
-asserted (see the reset section below). Inputs are timed against
+s_axi_awready, s_axi_wready and s_axi_arready. pusch_ready is its register
+ANDed with the inverted clk_core reset, and the AXI readys are theirs ANDed
+with an inverted copy of that reset on clk_cfg, which rst_n also sets at
+once. All four fall as soon as rst_n is asserted (see the reset section
+below). Inputs are timed against
 the clock named in the table and are driven by a BUFx4_ASAP7_75t_L;
 outputs load 10 fF. Budgets are for FULL and keep the same fraction of the
 period in ECO and SHIFT.
