@@ -11,11 +11,14 @@ module modeswitch_tb;
   // CASE FILES
   // The bench's modeswitch case: one record of 32 words a grant, the PUSCH
   // beats in grant order and the DFE samples that the reference model gives.
+  // Its first three grants are the switch's three one-symbol transmissions,
+  // and the grants after them belong to the bench alone.
   localparam integer GRANTS      = 3;
-  localparam integer MAX_BEATS   = 8192;
-  localparam integer MAX_SAMPLES = 16384;
+  localparam integer MAX_RECORDS = 16;
+  localparam integer MAX_BEATS   = 16384;
+  localparam integer MAX_SAMPLES = 32768;
 
-  reg [31:0] grant_mem [0:32*GRANTS+31];
+  reg [31:0] grant_mem [0:32*MAX_RECORDS-1];
   reg [63:0] pusch_mem [0:MAX_BEATS-1];
   reg [39:0] dfe_mem [0:MAX_SAMPLES-1];
   reg [31:0] twiddle_mem [0:255];
@@ -38,10 +41,28 @@ module modeswitch_tb;
   // shorter or longer than its records does not pass.
   task load_case;
     integer g;
+    integer records;
+    integer file_beats;
+    integer file_samples;
+    integer words;
+    integer handle;
+    string  line;
     begin
       if (!$value$plusargs("case=%s", case_dir))
         case_dir = "tests/cases/modeswitch";
-      $readmemh({case_dir, "/grants.hex"}, grant_mem);
+
+      // the range given to $readmemh must match the file
+      words = 0;
+      handle = $fopen({case_dir, "/grants.hex"}, "r");
+      if (handle == 0)
+        harness_fail({case_dir, "/grants.hex cannot be opened"});
+      while ($fgets(line, handle) != 0)
+        if (line.len() > 1 && line.substr(0, 1) != "//")
+          words = words + 1;
+      $fclose(handle);
+      if (words > 32 * MAX_RECORDS)
+        harness_fail({case_dir, "/grants.hex is larger than the testbench array"});
+      $readmemh({case_dir, "/grants.hex"}, grant_mem, 0, words - 1);
       $readmemh("tests/cases/twiddle.hex", twiddle_mem);
 
       beat_total = 0;
@@ -57,13 +78,23 @@ module modeswitch_tb;
       grant_first_sample[GRANTS] = sample_total;
       if (field(0, 24) != 0 || field(1, 24) != 1 || field(2, 24) != 0)
         harness_fail({case_dir, " is not FULL, ECO, FULL"});
-      if (grant_mem[32 * GRANTS] !== 32'hFFFF_FFFF)
-        harness_fail({case_dir, "/grants.hex has more than three grants"});
-      if (beat_total > MAX_BEATS || sample_total >= MAX_SAMPLES)
+
+      // every record counts for the length of the PUSCH and DFE files
+      records = GRANTS;
+      file_beats = beat_total;
+      file_samples = sample_total;
+      while (records < MAX_RECORDS && grant_mem[32 * records] !== 32'hFFFF_FFFF) begin
+        file_beats = file_beats + field(records, 21);
+        file_samples = file_samples + field(records, 22);
+        records = records + 1;
+      end
+      if (records == MAX_RECORDS)
+        harness_fail({case_dir, "/grants.hex has no end record within the testbench array"});
+      if (file_beats > MAX_BEATS || file_samples > MAX_SAMPLES)
         harness_fail({case_dir, " is larger than the testbench arrays"});
 
-      $readmemh({case_dir, "/pusch.hex"}, pusch_mem, 0, beat_total - 1);
-      $readmemh({case_dir, "/dfe.hex"}, dfe_mem, 0, sample_total - 1);
+      $readmemh({case_dir, "/pusch.hex"}, pusch_mem, 0, file_beats - 1);
+      $readmemh({case_dir, "/dfe.hex"}, dfe_mem, 0, file_samples - 1);
       $display("case %s: %0d beats, %0d samples", case_dir, beat_total, sample_total);
     end
   endtask
