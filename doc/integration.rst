@@ -10,22 +10,33 @@ edge, and the clocks, resets and scan ports enter in the middle of the south
 edge. What the ports do is specified in the *nrutx interface*. These notes
 give what the chip team needs to place, clock, test and power the block.
 
-Release 1.5
+Release 1.6
 ===========
 
-Release 1.5 is release 1.4.1's routed database with one metal-only change
-(the symbols refusal ECO), so it drops in for release 1.4.1 without a change
-to the floorplan of the chip. Outline, pins, pin order, LEF, clock tree,
-scan chains and every cell's place stay as they are, and the spare list
-marks the five spare cells that the change uses.
+Release 1.6 is built from source, so its cells, tree and wires are new, but
+its outline, pins, pin order, notch pins and LEF are byte for byte those of
+releases 1.1 to 1.5, and it drops in for them without a change to the
+floorplan of the chip. Its Liberty views and spare list are its own.
 
-At the ports and registers, a GRANT_PUSH is now refused while
-GRANT_CFG.SYMBOLS holds 0 or 15, like the other reserved set-ups: the write
-is answered SLVERR, nothing is pushed and FLAGS.PUSH_REFUSED is set.
-Release 1.4.1 pushed such a set-up and sent one symbol for 0 and 14 for 15.
-GRANT_CFG resets to 0, so after s_axi_aresetn software must write GRANT_CFG
-before its first push. The *nrutx interface* lists the changed rows. Every
-other port and register behaves as in release 1.4.1.
+At the ports it differs from release 1.5 in three ways, each specified in
+the *nrutx interface*:
+
+- The PUSCH REs are taken in a fixed order: each grant's three candidate
+  symbols and then, if it starts, its live symbols, grant after grant in
+  push order. Release 1.5 could take the next grant's candidates between
+  the live symbols of a started grant, depending on when the stream
+  stalled.
+- A transmission aborted by dfe_rst_n or a mode switch still takes the REs
+  of its live symbols that were not mapped yet, and its grant stays held
+  until then. Release 1.5 dropped them, and the stream stayed shifted until
+  rst_n.
+- s_axi_awready, s_axi_wready and s_axi_arready fall at once with rst_n and
+  stay low until the clk_core side is out of reset, so a write or read whose
+  readys had risen just before rst_n is taken after the restart. Release 1.5
+  could answer such a write OKAY and lose it.
+
+The symbols refusal of release 1.5 is now in the RTL. Every other port and
+register behaves as in release 1.5.
 
 Outline
 =======
@@ -577,29 +588,22 @@ electrical limits, DRC, LVS and routing), the own checks (skew, insertion,
 scan shift, reset X-state, mode switch and decision latency) and the
 unchanged outline, LEF and pin order. The spare report
 (``make report-spares``) then shows each used spare as loaded or no longer
-tied, so the change must list the spares that it takes.
-
-Release 1.5 takes five spares (``views/nrutx_spares_used.txt``): the
-XNOR2 of clusters 34, 35 and 44, the AND2 of cluster 34 and the AO21 of
-cluster 44. The spare list marks them used and sums what remains of each
-kind. Near the west edge, between y 100 and 111 um, the nearest unused
-XNOR2 is now up to 41.4 um away and the nearest unused AO21 up to 30.7 um.
+tied, so the change must list the spares that it takes. Release 1.5's
+symbols refusal ECO (eco/symbols_refusal, run at commit 9c83057) followed
+these steps, and release 1.6 uses no spare.
 
 Hand-off views
 ==============
 
-The views are release 1.5's, from the symbols refusal ECO's database.
-``make symbols-refusal-views`` writes every view into ``build/views``, and
-``make views`` writes release 1.4.1's into ``build/views_1.4.1``. The text
-views (LEF, pin order, notch pins, Liberty, the spare list and the list of
-used spares) are also kept in the repository under ``views/``, and
+The views are release 1.6's. ``make views`` writes every view into
+``build/views``. The text views (LEF, pin order, notch pins, Liberty and
+the spare list) are also kept in the repository under ``views/``, and
 signoff's rebuilt check compares them with every rebuild. ``make
 check-views`` checks that every signal pin of each Liberty view has a
 timing arc, or a reason in ``scripts/check_views_arcs`` why it has none. The
 LEF, the pin order and the notch pins are byte for byte those of releases
-1.1 to 1.4.1, so release 1.5 drops in for them. The Liberty views changed
-with the new clock tree and hold repair (runs r16, r20 and r21) and, by up
-to 2.6 ps, with the ECO's new wires (run r23). Synthesis keeps only the path
+1.1 to 1.5, so release 1.6 drops in for them. The Liberty views change with
+every layout. Synthesis keeps only the path
 inside the checkout in the names that Yosys takes from an RTL function's
 source file, so two checkouts write the same netlist and DEF, and the same
 SPEF but for its date line.
