@@ -268,6 +268,17 @@ Runs
      - 48,694
      - 7,343 cells, 5 of 1,216 spares used, 13 nets routed again
      - r23_release_1_5.rst
+   * - r24
+     - 40483ed (make views), ca27c44 (make signoff), clean clone, empty build
+     - whole flow from synthesis with the three port repairs, views, own checks, signoff: SIGNOFF PASS, 29 pass; report_physical's SRAM clock span missed by 1.7 ps (release 1.6)
+     - signoff +0.0930
+     - 0
+     - signoff +0.0042
+     - 0
+     - 0
+     - 48,866
+     - 7,371 cells, no spare used
+     - r24_release_1_6.rst
 
 runs/signoff.csv keeps the rows of the sign-off configurations that still
 run, and each ``--record`` run replaces its own configuration's rows. The

@@ -1,19 +1,19 @@
 name,figure,value
 nrutx,bench_eco_symbol_cycles,8551
 nrutx,bench_symbol_cycles,18852
-nrutx,cell_area_um2,7343.07
+nrutx,cell_area_um2,7371.34
 nrutx,core_area_um2,46861.9
 nrutx,die_area_um2,47863.3
-nrutx,excepted_endpoints,370
+nrutx,excepted_endpoints,376
 nrutx,exceptions,48
-nrutx,hold_slack_ns,0.004093
+nrutx,hold_slack_ns,0.004248
 nrutx,max_delays_ns,1
 nrutx,period_ns,1
-nrutx,power_mw,118.977
-nrutx,setup_slack_ns,0.054299
-nrutx,synth_cells,47717
-nrutx,timed_endpoints,52319
-nrutx,wire_length_um,291132
+nrutx,power_mw,119.012
+nrutx,setup_slack_ns,0.092952
+nrutx,synth_cells,48055
+nrutx,timed_endpoints,52325
+nrutx,wire_length_um,296652
 nrutx_symbols_refusal,bench_eco_symbol_cycles,8551
 nrutx_symbols_refusal,bench_symbol_cycles,18852
 nrutx_symbols_refusal,cell_area_um2,7343.07
