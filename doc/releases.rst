@@ -38,11 +38,69 @@ signed off only where its run ended in SIGNOFF PASS.
      - 915b0e0 (records completed after it on main)
      - r23
      - ``git checkout 915b0e0 && make signoff`` (builds release 1.4.1, then the symbols refusal ECO on it)
+   * - 1.6
+     - ca27c44 (records completed after it on main)
+     - r24
+     - ``git checkout ca27c44 && make signoff``
+
+Release 1.6
+===========
+
+**Release 1.6** is the released design. It has release 1.5's function, the
+symbols refusal now in the RTL, with three faults at the ports repaired, and
+it is built from source. Its figures come from run r24
+(runs/r24_release_1_6.rst), ``make views`` at 40483ed and ``make signoff
+SIGNOFF_ARGS=--record`` at ca27c44 in one clean clone with the locked limits
+beside it, which gives **SIGNOFF PASS** for signoff/nrutx.toml, 29 passed.
+Every own script passes but report_physical's SRAM clock span, missed by
+1.7 ps at SS. The outline, LEF, pin orders and notch pins are byte for byte
+release 1.5's.
+
+The repairs, each with bench cases that fail on release 1.5's RTL:
+
+- The PUSCH REs are taken in a fixed order, each grant's three candidates
+  and then its live symbols, grant after grant. Release 1.5 could take the
+  next grant's candidates between a started grant's live symbols, in an
+  order that depended on stalls of the stream and on CTRL.IFFT_HOLD.
+- A transmission aborted by dfe_rst_n or a mode switch still takes the REs
+  of its live symbols that were not mapped, and its grant is held until
+  then. Release 1.5 dropped them, which shifted the stream until rst_n.
+- The AXI readys and the completion of a write or read wait until the
+  clk_core side is out of reset. Release 1.5 could answer OKAY to a push or
+  twiddle write whose readys rose just before rst_n, and lose it.
+
+.. list-table:: Release 1.5 (r23) against release 1.6 (r24)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - setup slack, FULL SS
+     - +54.3 ps
+     - +93.0 ps
+   * - hold slack, FF / SS
+     - +4.1 / +19.3 ps
+     - +4.2 / +18.7 ps
+   * - cells, cell area
+     - 48,694, 7,343.1 um2
+     - 48,866, 7,371.3 um2
+   * - power, IR drop
+     - 118.98 mW, 1.76%
+     - 119.01 mW, 1.45%
+   * - clk_core skew SS / FF
+     - 42.8 / 42.4 ps
+     - 47.1 / 42.5 ps
+   * - SRAM clock pins inside the registers' span
+     - yes
+     - no, 1.7 ps after the last register at SS
+   * - hold cells, at SRAM inputs
+     - 934, 46
+     - 828, 60
 
 Release 1.5
 ===========
 
-**Release 1.5** is the released design: release 1.4.1's routed database with
+Release 1.5 is release 1.4.1's routed database with
 the symbols refusal ECO, made in metal and vias only. A GRANT_PUSH while
 GRANT_CFG.SYMBOLS holds 0 or 15 is refused like the other reserved set-ups
 (*nrutx interface*, Register map). eco/eco_point.py found the one net of
