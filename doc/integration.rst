@@ -65,7 +65,7 @@ The L runs through (0, 0), (244.600, 0), (244.600, 117.408), (158.990,
 117.408), (158.990, 195.680) and (0, 195.680). The notch's inner corner is
 at (158.990, 117.408). The synthesized cells and macros fill the L to
 54.0%. After the clock tree, hold repair and the ECO stage, the final
-database of run r21 (release 1.4.1) fills it to 54.5% (7,343 um2 of cells,
+database of run r24 (release 1.6) fills it to 54.6% (7,371 um2 of cells,
 the spare clusters' 148 um2 among them, and 15,098 um2 of macros).
 
 The notch holds nothing of the block: no rows, no cells, no power grid and
@@ -230,9 +230,9 @@ Port budgets count from the mean clock arrival at the block's registers.
 A neighbour on the same clock should therefore clock its port registers at
 about the arrival below, or the budgets shift by the difference. The table
 gives the mean arrival from the pin at the port registers of each clock, as
-sign-off measured it on run r21 (release 1.4.1) with extracted parasitics.
+sign-off measured it on run r24 (release 1.6) with extracted parasitics.
 
-.. list-table:: Mean clock arrival at the registers, run r21 (ps)
+.. list-table:: Mean clock arrival at the registers, run r24 (ps)
    :header-rows: 1
 
    * - Clock
@@ -244,78 +244,78 @@ sign-off measured it on run r21 (release 1.4.1) with extracted parasitics.
    * - clk_core
      - FULL
      - clk_pll
-     - 277.3
-     - 215.6
-     - 182.1
+     - 277.0
+     - 214.8
+     - 181.1
    * - clk_core
      - ECO
      - clk_sr
-     - 275.4
-     - 214.0
-     - 180.7
+     - 275.6
+     - 213.6
+     - 180.0
    * - clk_core
      - SHIFT
      - clk_scan
-     - 277.3
-     - 215.9
-     - 182.3
+     - 278.0
+     - 215.8
+     - 181.8
    * - clk_cfg
      - FULL
      - clk_pll
-     - 305.5
-     - 230.5
-     - 188.8
+     - 293.3
+     - 222.6
+     - 183.5
    * - clk_cfg
      - ECO
      - clk_sr
-     - 303.6
-     - 228.9
-     - 187.5
+     - 291.8
+     - 221.4
+     - 182.4
    * - clk_cfg
      - SHIFT
      - clk_scan
-     - 305.5
-     - 230.7
-     - 189.0
+     - 294.3
+     - 223.6
+     - 184.2
    * - clk_dfe
      - FULL and ECO
      - clk_dfe
-     - 84.8
-     - 65.3
-     - 54.6
+     - 86.8
+     - 66.6
+     - 55.7
    * - clk_scan (DFE side)
      - SHIFT
      - clk_scan
-     - 301.4
-     - 222.3
-     - 176.4
+     - 307.4
+     - 226.4
+     - 179.3
    * - clk_pll
      - every mode
      - clk_pll
-     - 53.9
-     - 39.6
-     - 31.5
+     - 73.8
+     - 59.0
+     - 49.9
    * - clk_sr
      - every mode
      - clk_sr
-     - 51.8
-     - 37.4
-     - 29.1
+     - 67.7
+     - 50.5
+     - 40.1
 
 clk_pll and clk_sr clock only the clock switch's own flops, and no port is
-timed against them. Every port register sits within 23 ps of its clock's
-mean arrival in run r21 (signoff's port skew).
+timed against them. Every port register sits within 24 ps of its clock's
+mean arrival in run r24 (signoff's port skew).
 
-The project's own report on run r21 (release 1.4.1) gives clk_core's skew
-as 42.8 ps at SS and 42.4 ps at FF in both modes (limit 80 ps, target 60 ps
+The project's own report on run r24 (release 1.6) gives clk_core's skew
+as 47.1 ps at SS and 42.5 ps at FF in both modes (limit 80 ps, target 60 ps
 at SS), over the registers and the 13 SRAM clock pins. The registers span
-264.3 to 307.1 ps at SS from clk_pll, and the SRAM clocks arrive inside that
-span, at 272.8 to 299.6 ps. At SS the insertion to clk_core's sinks reaches
-307.1 ps from clk_pll and 304.9 ps from clk_sr (limit 350 ps). To clk_cfg's
-registers it reaches 319.3 ps from clk_pll and 317.0 ps from clk_sr (limit
-420 ps). The clock slew at the register pins is 52.3 ps at TT at worst
-(limit 60 ps). Release 1.4's figures (run r20) are in
-runs/r20/figures_release_1_3_vs_1_4.rst.
+266.4 to 311.8 ps at SS from clk_pll, and the SRAM clocks arrive at 280.5
+to 313.5 ps, so the candidate store's slot 2 pair comes 1.7 ps after the
+last register (0.5 ps at FF). At SS the insertion to clk_core's sinks
+reaches 313.5 ps from clk_pll and 311.8 ps from clk_sr (limit 350 ps). To
+clk_cfg's registers it reaches 309.6 ps from clk_pll and 307.8 ps from
+clk_sr (limit 420 ps). The clock slew at the register pins is 50.5 ps at TT
+at worst (limit 60 ps).
 
 Mode switch
 ===========
@@ -479,10 +479,10 @@ Test mode
   underflows, because the block cannot compute samples fast enough at
   100 MHz.
 
-The chains of run r21 (release 1.4.1) hold 7,911 flops. The scan shift
+The chains of run r24 (release 1.6) hold 7,911 flops. The scan shift
 check passed a pattern through each of them on the run's final database.
 
-.. list-table:: Scan chains, run r21
+.. list-table:: Scan chains, run r24
    :header-rows: 1
 
    * - Chain
@@ -520,7 +520,7 @@ pins with ideal supplies there, at TT (0.7 V), with the power of the
 testbench's sustained FULL workload and 5 mW for each of the 13 SRAM
 macros.
 
-.. list-table:: Static IR drop, run r21
+.. list-table:: Static IR drop, run r24
    :header-rows: 1
 
    * - Rail
@@ -534,12 +534,12 @@ macros.
      - 3%
      - twiddle macro u_ifft.u_twiddle.u_rom2 at (61.68, 173.57)
    * - VSS
-     - 12.3 mV
-     - 1.76%
+     - 10.2 mV
+     - 1.45%
      - 3%
-     - clock buffer clkbuf_4_12_0_clk_core_regs at (76.57, 109.62)
+     - twiddle macro u_ifft.u_twiddle.u_rom2 at (61.68, 173.18)
 
-The block draws 119.0 mW at TT in that workload (run r21), 101.6 mW of it
+The block draws 119.0 mW at TT in that workload (run r24), 101.6 mW of it
 in the SRAM macros. The macros' power comes from their typical-only views,
 so the power and the drop are estimates.
 
