@@ -216,7 +216,7 @@ run (``signoff run --only lock,design,bench``) that gave it.
        with no stall, a 36 us stall at four and six symbols, and a 36 us
        CTRL.IFFT_HOLD
      - fails on release 1.5's txctl (all but the four-symbol stall);
-       passes at the commit of release 1.6
+       passes at ca27c44 (run r24)
    * - DR-23
      - A transmission aborted by dfe_rst_n or a mode switch before its
        live symbols 2 and 3 are mapped drops them, so the next grant takes
@@ -227,7 +227,7 @@ run (``signoff run --only lock,design,bench``) that gave it.
      - bench runs ``reset_dfe`` and ``modeswitch`` (both): a four-symbol
        grant aborted 3 us after its decision, then a one-symbol grant; the
        stream must stand at the next grant's first beat
-     - fails on release 1.5's txctl; passes at the commit of release 1.6
+     - fails on release 1.5's txctl; passes at ca27c44 (run r24)
    * - DR-24
      - rst_n falls 0.1 to 0.3 ns after the clk_cfg edge that raised
        awready and wready for a GRANT_PUSH or a twiddle write. The first
@@ -238,4 +238,4 @@ run (``signoff run --only lock,design,bench``) that gave it.
        core reset has cleared.
      - bench runs ``reset_core`` (STATUS read and GRANT_PUSH across rst_n)
        and ``axi`` (twiddle write across rst_n)
-     - fails on release 1.5's regs; passes at the commit of release 1.6
+     - fails on release 1.5's regs; passes at ca27c44 (run r24)
