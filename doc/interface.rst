@@ -308,15 +308,19 @@ pushed grant.
    * - 0x008
      - STATUS
      - RO
-     - 0 IFFT_STOPPED, 1 TX_ACTIVE, 2 GRANT_WAITING (the current grant waits
+     - 0 IFFT_STOPPED (CTRL.IFFT_HOLD is set and the symbol under way has
+       been mapped, transformed and unloaded, an unload that waits behind a
+       drain included), 1 TX_ACTIVE, 2 GRANT_WAITING (the current grant waits
        for a decision), 3 ECO_ACTIVE (clk_core runs from clk_sr), 6:4
-       SLOT_READY, 9:8 GRANT_COUNT (grants held, 0 to 2)
+       SLOT_READY (bit s is 1 while slot s is READY, so a slot being drained
+       reads 0), 9:8 GRANT_COUNT (grants held, 0 to 2)
      - 0, except ECO_ACTIVE
    * - 0x00C
      - FLAGS
      - W1C
      - 0 ABORT_MODE, 1 ABORT_CORE_RESET, 2 ABORT_DFE_RESET, 3 UNDERFLOW
-       (the DFE strobe found the FIFO empty inside a transmission), 4
+       (the DFE strobe found the FIFO empty inside a transmission; a strobe
+       between an abort and the end of its FIFO flush may also set it), 4
        PUSH_REFUSED (a GRANT_PUSH was refused)
      - 0
    * - 0x010
@@ -492,12 +496,12 @@ out.
 s_axi_aresetn passes a three-stage synchronizer on clk_cfg in both
 directions. Count as edge 1 the first clk_cfg edge at which the pin is
 sampled low. The register side is reset on edge 4 and on every later edge
-up to the third edge at which the pin is sampled high. From edge 4 on, the
+up to the third edge at which the pin is sampled high. After edge 4, the
 AXI readys and valids and grant_valid are low. The readys can rise again on
 the fourth edge at which the pin is sampled high.
 
 dfe_rst_n passes a three-stage synchronizer on the DFE clock in both
-directions, and a two-stage one into clk_core. The DFE outputs are 0 from
+directions, and a two-stage one into clk_core. The DFE outputs are 0 after
 the fourth DFE clock edge at which the pin is sampled low, and stay 0 until
 the next start.
 
@@ -537,6 +541,9 @@ Where requests meet
    * - a decision naming a candidate that is ready and passing while a
        lower-numbered candidate is also ready and passing
      - only the named candidate starts
+   * - a decision in the cycle in which the named candidate's last word is
+       written
+     - the candidate either starts or is ruled out; which one is free
    * - a decision in a case that the specification's decision rule
        ignores (no grant waiting, a grant that became current within four
        clk_core cycles, a transmission, an abort or FIFO flush, a mode
@@ -555,6 +562,10 @@ Where requests meet
    * - mode_eco changing during a transmission
      - the transmission is aborted (FLAGS.ABORT_MODE, ABORTED event), the
        FIFO is emptied, then the clock switches
+   * - two causes of an abort in one transmission (a mode switch and
+       dfe_rst_n, or either of them with rst_n)
+     - one ABORTED event, none when rst_n is among the causes; FLAGS shows
+       at least one of the causes
    * - an AXI response waiting when a mode switch starts
      - bvalid or rvalid falls without bready or rready, and the same
        response is presented again after the switch
