@@ -578,7 +578,12 @@ Where requests meet
      - the clk_core side, both grants and pending events are reset; a
        transmission is aborted with no event, the FIFO is emptied on both
        sides, dfe_valid stays low until the next start and
-       FLAGS.ABORT_CORE_RESET is set if a transmission was in progress.
+       FLAGS.ABORT_CORE_RESET is set if STATUS.TX_ACTIVE was 1 on the last
+       clk_cfg edge before rst_n. TX_ACTIVE is loaded on the clk_core edge
+       after the decision register, so an rst_n before the next clk_cfg
+       edge (the second or third clk_core edge after the decision register,
+       by clk_cfg's phase) sets no flag, and no sample or event of that
+       start is presented.
        Registers keep their values. AXI transfers resume when clk_cfg runs
        again
    * - s_axi_aresetn alone

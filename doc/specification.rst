@@ -417,13 +417,27 @@ when any of these holds:
 - no grant is waiting for a decision (none is held, or the current one has
   started or been returned);
 - it comes within four clk_core cycles of the grant becoming current (the
-  time the precomputed values take to follow the new grant);
+  time the precomputed values take to follow the new grant, see below);
 - a transmission is in progress;
 - an abort or a FIFO flush is in progress (the flush after an abort or
   after rst_n);
 - a mode switch is in progress, from the cycle in which the switch holds
   the ready outputs, or dfe_rst_n is asserted as seen through its
   synchronizer into clk_core.
+
+At the ports, a grant becomes current at these moments, counted in clk_core
+edges at which the decision register samples ``lbt_valid``:
+
+- pushed into an empty block: decisions sampled on the first three edges
+  after the clk_cfg edge that takes the GRANT_PUSH write are ignored, and
+  one sampled on the fourth is taken;
+- held behind a grant that a decision returns: decisions sampled on the
+  four edges after the returning decision are ignored, and one sampled on
+  the fifth is taken;
+- held behind a transmission that ends: the end crosses into clk_core
+  through a two-flop synchronizer, and the first decision taken is sampled
+  on the eighth clk_core edge after the DFE clock edge that presents the
+  last sample, or on the ninth when the synchronizer misses the first edge.
 
 A ruled-out candidate keeps its slot READY until
 the grant starts or is returned, so SLOT_READY shows every computed
@@ -679,6 +693,10 @@ chosen source's enable through its two stages. clk_core therefore restarts
 on the source that mode_eco selects at the release, with no mode switch.
 If mode_eco changes within about three clk_pll cycles of the release, either
 source can be chosen, and a normal switch to the other follows.
+
+A change of mode_eco while a switch is under way does not alter it. The
+switch completes on the source it began with, and a new switch starts on
+the next clk_core edge if the synchronized level then differs.
 
 ``test_mode`` (static) forces clk_scan onto clk_core through a bypass after
 the switch and holds clk_cfg's gate open, because the switch synchronizers
