@@ -5,7 +5,9 @@ nrutx releases
 Every release of nrutx is the flat ASAP7 block that one ``make signoff``
 builds from one commit of this repository. The table gives each release's
 commit and run and how it is rebuilt from a clean checkout. A release is
-signed off only where its run ended in SIGNOFF PASS.
+signed off only where one ``make signoff`` run of it gave SIGNOFF PASS and
+every own script of the project passed; until then each miss stands in
+signoff/pending with its figure.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -38,7 +40,7 @@ signed off only where its run ended in SIGNOFF PASS.
      - 915b0e0 (records completed after it on main)
      - r23
      - ``git checkout 915b0e0 && make signoff`` (builds release 1.4.1, then the symbols refusal ECO on it)
-   * - 1.6
+   * - 1.6 (not signed off: report_physical open, the SRAM clock span)
      - ca27c44 (records completed after it on main)
      - r24
      - ``git checkout ca27c44 && make signoff``
@@ -46,15 +48,18 @@ signed off only where its run ended in SIGNOFF PASS.
 Release 1.6
 ===========
 
-**Release 1.6** is the released design. It has release 1.5's function, the
-symbols refusal now in the RTL, with three faults at the ports repaired, and
-it is built from source. Its figures come from run r24
-(runs/r24_release_1_6.rst), ``make views`` at 40483ed and ``make signoff
-SIGNOFF_ARGS=--record`` at ca27c44 in one clean clone with the locked limits
-beside it, which gives **SIGNOFF PASS** for signoff/nrutx.toml, 29 passed.
-Every own script passes but report_physical's SRAM clock span, missed by
-1.7 ps at SS. The outline, LEF, pin orders and notch pins are byte for byte
-release 1.5's.
+**Release 1.6** is the released design. It is not signed off while
+signoff/pending holds the report_physical row: the own script
+report_physical finds the candidate store's slot 2 SRAM clock pins 1.7 ps
+after the last clk_core register at SS (0.5 ps at FF), outside release
+1.4's target that they arrive inside the registers' span. It has release
+1.5's function, the symbols refusal now in the RTL, with three faults at
+the ports repaired, and it is built from source. Its figures come from run
+r24 (runs/r24_release_1_6.rst), ``make views`` at 40483ed and ``make
+signoff SIGNOFF_ARGS=--record`` at ca27c44 in one clean clone with the
+locked limits beside it, which gives **SIGNOFF PASS** for
+signoff/nrutx.toml, 29 passed; every other own script passes. The outline,
+LEF, pin orders and notch pins are byte for byte release 1.5's.
 
 The repairs, each with bench cases that fail on release 1.5's RTL:
 
